@@ -1,0 +1,68 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked
+concrete cases through it. A second set of cases came from a later reading of the plan. Each finding below was
+checked against the plan and fixed in the specification. The last column names the test, assertion or run that
+covers it; bench runs are named by their plusargs.
+
+First review
+------------
+
+=====  ========  ==========================================  ==========================================  ===========================================
+ID     Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ===========================================
+DR-1   serious   With a chunk larger than a core's tile      A chunk must fit one tile (2^S L <= 512);   ``test=workload`` (S = 6) and
+                 (L = 8, S = 12), in-order rows stall on     rows arrive in index order and a row out    ``test=throughput_s2``; ``test=errors``
+                 core 0 while five cores idle, and other     of order is a specified error; trees up to  (row out of order); the model's merger
+                 row orders deadlock on the chunk window.    n = S + 14 with a 24-entry merger table.    peak at n - S = 14; the merger's overflow
+                                                                                                         assertion
+DR-2   serious   The top's units left reset about 7 cycles   One reset pipeline of equal depth to every  ``test=reset_core`` (row beat and
+                 before the far core; a row beat taken in    clk_core flop; row_ready and node_valid     node_ready change in the first cycle
+                 the first cycle was dropped and the tree    low until the whole domain is out.          after release, tree restarted)
+                 hung.
+DR-3   serious   Settings in clk_reg registers changed       Settings and the constants' load state in   ``test=reset_reg``, ``test=reset_sweep``,
+                 under a running tree at a register reset;   clk_core registers; each handshake side     ``test=errors``
+                 a core reset during a register write ran    cleared by the other domain's reset; a
+                 the write twice.                            defined response in reset; writes refused
+                                                             while busy.
+DR-4   moderate  With one lane the footprint lets only       The 17 cycles are the loop's latency;       assertion in the engine (write-back 16
+                 three contexts keep a 17-cycle cadence,     issue may wait for slots; the one-lane      cycles after issue); the model's schedule
+                 so the 60-cycle one-lane figure was         rate is derived again in the model.         estimate for LANES = 1 and 2
+                 unsupported.
+DR-5   moderate  A full round's 32 products did not fit a    Every S-box issues as one unit with one     assertion in issue_select (no slot
+                 17-cycle reservation table.                 footprint; the table spans 12 cycles.       granted twice); ``test=workload``
+DR-6   moderate  With S = 1 and an 8-chunk window the        Window of 12 chunks; 36 cycles held for     ``test=throughput_s2``
+                 rate lands above 36 cycles.                 2 <= S <= 6 at L = 8.
+DR-7   moderate  In the revised rule a leaf that became      The timer counts while a leaf waits; the    revised revision's bench (waiting-leaf
+                 ready just after the timer wrapped waited   aging flops set at 52; compressions         bound assertion); not built yet
+                 past 71 cycles.                             blocked while any aging flop is set.
+DR-8   moderate  Pending words addressed by {level[3:0],     Words 0 to 31 for in-chunk levels, 32 to    ``test=deep``; assertion on u_pending's
+                 slot} let a merger job at level 16          47 for the pairs of up to 8 jobs.           address map
+                 overwrite level-0 digests.
+DR-9   moderate  A synchronous reset on every flop costs     Only control and valid state is reset.      first synthesis cell counts in runs/;
+                 about 7,700 cells at the top and over                                                   four-state reset simulation
+                 2,000 per core.
+DR-10  minor     The SRAMs' 50 ps hold against a scan        SRAM clock pins on an early branch, about   partition hold report at FF after the
+                 flop's 42 ps clock-to-output: about 485     50 ps ahead of the registers.               clock tree (not run yet)
+                 inputs per core miss hold.
+=====  ========  ==========================================  ==========================================  ===========================================
+
+Second review
+-------------
+
+=====  ========  ==========================================  ==========================================  ===========================================
+ID     Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ===========================================
+R2-1   serious   The plan did not say which unit gets a      A digest whose sibling is pending is        ``test=backpressure`` (node_ready
+                 free context. After a node-stream stall,    compressed at once on the context that      stalls); assertion on the pending map
+                 four leaves could hold every context with   holds it, so it needs no free context and
+                 digests that had no pending word, while     no pending word. Only unmatched digests
+                 the pairs that would free the words         are stored. Finishing contexts are served
+                 needed a context: the core hung.            one a cycle, so siblings cannot miss each
+                                                             other.
+R2-2   moderate  In the revised rule, with two waiting       Compressions are blocked until every        revised revision's bench with two waiting
+                 leaves, compressions resumed once the       aging flop is clear, and the timer          leaves; the model's wait bound; not built
+                 first aged leaf issued, and the second      restarts when the flops are set.            yet
+                 leaf waited about 108 cycles.
+=====  ========  ==========================================  ==========================================  ===========================================

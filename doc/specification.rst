@@ -292,11 +292,13 @@ The revised revision changes only ``issue_select``. Compression contexts (a core
 jobs) take priority over leaf-sponge contexts when both have an S-box that fits. A shared 6-bit timer and one aging
 flop per context bound a leaf's wait:
 
-- The timer counts while some leaf context is ready and not issued, and holds at zero otherwise.
+- The timer counts while some leaf context is ready and not issued, and holds its value otherwise.
 - When it reaches 52 (64 cycles less the 12 cycles of the longest lane booking), the aging flop of every leaf
   context that is waiting is set, and the timer restarts from zero.
 - While any aging flop is set, no new compression S-box issues. A leaf's aging flop clears when that leaf issues.
 - A leaf that starts to wait while aging flops are set is covered by the restarted timer.
+- Among leaves, an aged leaf issues before one that is not aged. Ordered by age alone, a leaf waited 70 cycles in
+  the reference model's schedule.
 
 Blocking compressions until every aging flop is clear, and not only until one aged leaf has issued, keeps a second
 waiting leaf within 64 cycles: with two compression contexts in full rounds and two leaves waiting, the weaker rule

@@ -58,8 +58,9 @@ N - 1, each exactly once. The block checks every row against this order:
 - Beats are counted against L. A beat whose ``row_last`` does not match that count sets ``ERR_ROW_LENGTH``. Framing
   follows the count, never ``row_last``.
 
-``row_ready`` is low while no tree is running, after all N rows of the running tree have been taken, during either
-reset and until the core domain has left reset. A beat offered then waits.
+``row_ready`` is low while no tree is running, after all N rows of the running tree have been taken, and while the
+core domain is in reset. A beat offered then waits. The register domain's
+reset does not affect the row stream.
 
 Node stream
 -----------
@@ -103,9 +104,9 @@ Address        Name        Access  Reset       Content
 =============  ==========  ======  ==========  ============================================================
 0x000          ID          R       0x4D544201  block identifier and revision (register domain)
 0x001          CTRL        W       0           bit 0 START: write 1 to start a tree
-0x002          TREE        RW      0x00010402  bits 4:0 LEAVES_LOG (n), bits 10:8 CHUNK_LOG (S),
+0x002          TREE        RW      0x00010102  bits 4:0 LEAVES_LOG (n), bits 10:8 CHUNK_LOG (S),
                                                bits 21:16 ROW_QUADS (L/4 - 1)
-0x003          STATUS      R/W1C   0           bit 0 IDLE, bit 1 LOADED, bit 2 RUNNING (read only);
+0x003          STATUS      R/W1C   0x00000001  bit 0 IDLE, bit 1 LOADED, bit 2 RUNNING (read only);
                                                bit 4 ERR_ROW_ORDER, bit 5 ERR_ROW_LENGTH,
                                                bit 6 ERR_REFUSED, bit 7 ERR_SETTINGS (write 1 to clear)
 0x004          PERMS       R       0           permutations completed in the current or last tree
@@ -155,9 +156,11 @@ Each reset is asserted asynchronously and released synchronously in its own doma
 
 ``rst_core_n`` resets the core domain: every core, the row distributor, the tree merger, the node output and the
 core-domain registers. A running tree is abandoned, its rows and nodes in flight are lost, ``TREE`` returns to its
-reset value and ``LOADED`` to 0, so the constants must be loaded again. The whole core domain leaves reset on one
-``clk_core`` edge. ``row_ready`` and ``node_valid`` stay low until then, so no beat is taken and no node is offered
-by logic that is still in reset. A register access in flight across the crossing completes once, with
+reset value and ``LOADED`` to 0, so the constants must be loaded again. The whole core domain enters reset on one
+``clk_core`` edge, at most nine edges after ``rst_core_n`` falls, and leaves it on one edge. Beats and nodes
+transferred before the domain enters reset are lost with the tree. ``row_ready`` and ``node_valid`` are low from
+the edge that enters reset until a tree runs again, so no beat is taken and no node is offered by logic that is in
+reset. A register access in flight across the crossing completes once, with
 ``reg_rdata`` 0 if the core side had not answered.
 
 ``rst_reg_n`` resets the register domain alone. An access in flight is abandoned and ``reg_ack`` falls. Settings,

@@ -1,0 +1,73 @@
+set row_height 0.27
+set site_width 0.054
+
+# Outline: the partitions stand in one row on the south edge, east of the west end and with a channel
+# between them, under the north strip. Rows stop a halo short of each partition, so the channels hold
+# no cells and every row keeps its taps.
+set cores [instances_of mtb_core]
+set partition [[lindex $cores 0] getMaster]
+set core_width [um [$partition getWidth]]
+set core_height [um [$partition getHeight]]
+set width [expr {$west_end + [llength $cores] * ($core_width + $channel)}]
+set width [expr {ceil($width / $site_width) * $site_width}]
+set height [expr {ceil(($core_height + $channel + $north_strip) / $row_height / 2) * 2 * $row_height}]
+puts [format "outline %.3f x %.3f um, partitions %.3f x %.3f um" $width $height $core_width $core_height]
+
+# as in the partition, the rows stop short of the outline so that the supply pins stay on M9
+set margin_x [expr {4 * $site_width}]
+set margin_y [expr {2 * $row_height}]
+initialize_floorplan -die_area [list 0 0 $width $height] -site $site \
+  -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set x $west_end
+foreach core $cores {
+  place_block $core $x 0 R0
+  set x [expr {$x + $core_width + $channel}]
+}
+
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance 25 \
+  -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Power: rails on M1 and M2, M5 straps over the top's own cells, M7 straps over everything, and an
+# M8 and M9 mesh with the supply pins on M9. The partitions join the M7 straps from their M6 pins.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name top -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+define_pdn_grid -name partitions -macro -cells mtb_core -halo [list $halo_x $halo_y $halo_x $halo_y]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+pdngen
+
+# row stream on the north edge above the west end; the rest on the west edge, north to south
+set_io_pin_constraint -pin_names [lmap port [get_ports row_*] { get_name $port }] \
+  -region [format "top:%.3f-%.3f" 5.0 [expr {$west_end - 5.0}]]
+set interfaces {scan_* {clk_core clk_reg} node_* {rst_core_n rst_reg_n} reg_*}
+set groups [lmap pattern $interfaces { lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }] }]
+set pin_count [llength [concat {*}$groups]]
+set share [expr {($height - 10.0 - 3.0 * [llength $groups]) / $pin_count}]
+set y [expr {$height - 5.0}]
+foreach group $groups {
+  set stretch [expr {3.0 + $share * [llength $group]}]
+  set_io_pin_constraint -pin_names $group -region [format "left:%.3f-%.3f" [expr {$y - $stretch}] $y]
+  set y [expr {$y - $stretch}]
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# The units that face the ports are held in the west end. The spine and merge stages are left free:
+# boxes over each tap left the placer too little room elsewhere and cells moved hundreds of microns.
+set west_units {u_distributor. u_merger. u_reg_port. u_arbiter.u_output_buffer. u_arbiter.node_
+  u_arbiter.head_ u_core_reset u_reg_reset}
+puts "west end: [guide west_end [list 0 0 $west_end $height] $west_units] cells"

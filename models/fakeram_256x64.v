@@ -1,0 +1,28 @@
+module fakeram_256x64 (
+  output reg [63:0]  rd_out,
+  input      [7:0]   addr_in,
+  input              we_in,
+  input      [63:0]  wd_in,
+  input              clk,
+  input              ce_in
+);
+
+  reg [63:0] mem [0:255];
+  integer i;
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      // an unknown write enable or address spoils the whole array, as in the kit's models
+      if ((^we_in === 1'bx) || (^addr_in === 1'bx)) begin
+        for (i = 0; i < 256; i = i + 1)
+          mem[i] <= {64{1'bx}};
+      end else if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {64{1'bx}};
+    end
+  end
+
+endmodule

@@ -95,7 +95,8 @@ compression, holds a node (l, i) and handles it as follows:
    7) and starts the parent's compression at once, on the same context. If the word is free, the node is written
    there and the context is free. If the word holds another pair, the context waits and tries again.
 
-Finishing contexts are served one a cycle, so two siblings that finish together cannot both miss each other. A
+Finishing contexts are served one at a time, so two siblings that finish together cannot both miss each other.
+The pair tag of a pending word is bits 12 to 3 of the node index, compared modulo 2^10 for age. A
 matched digest needs neither a free context nor a free pending word, so leaves that hold every context cannot block
 the pairs that would free them. A context that waits for its word holds a pair whose leaves started after those of
 the word's owner; the owner's sibling is older and in progress, so it finishes without waiting on the younger one.
@@ -114,7 +115,7 @@ Cycle   Step
 2 to 5  wave 1 on lane L: x^2 (three multiply stages, one reduction stage)
 6 to 9  wave 2: x^3 = x^2 x on lane 0, x^4 = x^2 x^2 on lane 1
 10..13  wave 3 on lane L: x^7 = x^3 x^4
-14      internal layer, stage A: x1..x7 read from state_rf, sums in carry-save form
+14      internal layer, stage A: x1..x7 read from state_rf, total of the eight elements
 15      internal layer, stage B: reduction of y0..y7
 16      write-back of y0..y7 into state_rf
 ======  ==================================================================================================

@@ -32,8 +32,8 @@ DR-4   moderate  With one lane the footprint lets only       The 17 cycles are t
                  unsupported.
 DR-5   moderate  A full round's 32 products did not fit a    Every S-box issues as one unit with one     assertion in issue_select (no slot
                  17-cycle reservation table.                 footprint; the table spans 12 cycles.       granted twice); ``test=workload``
-DR-6   moderate  With S = 1 and an 8-chunk window the        Window of 12 chunks; 36 cycles held for     ``test=throughput_s2``
-                 rate lands above 36 cycles.                 2 <= S <= 6 at L = 8.
+DR-6   moderate  With S = 1 and an 8-chunk window the        Window of 12 chunks (16 since R3-1); 36     ``test=throughput_s2``
+                 rate lands above 36 cycles.                 cycles held for 2 <= S <= 6 at L = 8.
 DR-7   moderate  In the revised rule a leaf that became      The timer counts while a leaf waits; the    revised revision's bench (waiting-leaf
                  ready just after the timer wrapped waited   aging flops set at 52; compressions         bound assertion); not built yet
                  past 71 cycles.                             blocked while any aging flop is set.
@@ -65,4 +65,21 @@ R2-2   moderate  In the revised rule, with two waiting       Compressions are bl
                  leaves, compressions resumed once the       aging flop is clear, and the timer          leaves; the model's wait bound; not built
                  first aged leaf issued, and the second      restarts when the flops are set.            yet
                  leaf waited about 108 cycles.
+=====  ========  ==========================================  ==========================================  ===========================================
+
+Later change
+------------
+
+The row tile and the chunk window were changed after the first full-size runs, and the change was checked the same
+way, with its failing case worked through the bench and the reference model.
+
+=====  ========  ==========================================  ==========================================  ===========================================
+ID     Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ===========================================
+R3-1   serious   At S = 2 and L = 8 the block gave 39.5      The tile holds two chunks where they fit,   ``test=throughput_s2`` (35.36);
+                 cycles a permutation against 36. The tile   with a tile credit per slot returned in     the merger model's peak (21 of 24 at
+                 held one chunk, so a core idled 21% of the  fill order; the window grows to 16 chunks,  n - S = 14) and its overflow assertion;
+                 time behind the in-order deal; with two     which the merger's pair bookkeeping         the tile's slot assertions
+                 slots the 12-chunk window then held the     already covers. Two slots alone gave 39.34
+                 distributor for 13,925 of 15,100 cycles.    and a wider window alone 39.53.
 =====  ========  ==========================================  ==========================================  ===========================================

@@ -159,7 +159,7 @@ specification. The timing is deliberately simple:
 * a compression job's result returns after a uniformly random latency
 * merger jobs add no time to the cores' chunks.
 
-.. list-table:: Peak table occupancy over 20 seeds (of 24 entries)
+.. list-table:: Peak table occupancy over 20 seeds (of 24 entries), 16-chunk window
    :header-rows: 1
 
    * - Timing
@@ -169,41 +169,42 @@ specification. The timing is deliberately simple:
      - S = 5
      - S = 6
    * - chunk time within 10%, jobs 600 to 1,200 cycles
-     - 16
-     - 17
-     - 16
+     - 18
+     - 18
+     - 18
      - 17
      - 15
    * - chunk time within 40%, jobs 450 to 2,400 cycles
-     - 18
-     - 17
-     - 17
+     - 20
+     - 19
+     - 19
      - 18
      - 16
    * - as above, core 0 at half rate
+     - 20
      - 19
-     - 18
-     - 17
+     - 19
      - 17
      - 15
    * - as above, jobs 1,000 to 5,000 cycles
-     - 19
-     - 19
-     - 17
+     - 21
+     - 21
+     - 20
      - 17
      - 15
 
-The peak is 19 of 24 entries, at S = 2 and n = 16. At most 10 compression
-jobs were in flight over the whole block.
+The peak is 21 of 24 entries, at S = 2 and n = 16. At most 10 compression
+jobs were in flight over the whole block. The window was 12 chunks in the first
+design and is 16 since the tile holds two chunks; with 12 the peak was 19.
 
 With compressions taken as instant, the table holds one entry for every
 maximal finished subtree. The oldest unpaired chunk m is then even, the chunks
-below m form popcount(m) such subtrees, and the 12 chunks of the window add at
+below m form popcount(m) such subtrees, and the 16 chunks of the window add at
 most one for each pair, which gives an exact worst case over every completion
-order of 18 entries (at m = 8190). The model computes this figure and checks
+order of 20 entries (at m = 8190). The model computes this figure and checks
 its decomposition against an exhaustive search for n - S up to 6. A result that
 is slow to return can hold its sibling in the table longer, which is why the
-simulated peak reaches 19. The table therefore has 5 entries of margin under
+simulated peak reaches 21. The table therefore has 3 entries of margin under
 these assumptions. It is not a proof for every latency, so the RTL assertion on
 table overflow remains necessary.
 
@@ -293,7 +294,7 @@ Two lanes meet the 36 cycles with 4% margin, at 83% lane occupancy (the bound
 is 172 core cycles, 28.7 for the block). One lane is held by its lane, at the
 bound of 344 core cycles, and cannot meet 36. Under the base rule a context is
 never idle, because leaves are always available, so S does not change the
-rate. The block-level effects of small chunks (the 12-chunk window at S = 1)
+rate. The block-level effects of small chunks (the 16-chunk window at S = 1)
 are outside this model. A permutation alone takes 628 cycles with two lanes
 (full rounds of 31 cycles, partial rounds of 17) and 748 with one.
 

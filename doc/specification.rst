@@ -49,7 +49,7 @@ Level  Module               Job
 top    row_distributor      takes rows, deals each chunk to its core, sends jobs and constant writes east on
                             one bus, keeps each core's credits, checks row order and length
 top    tree_merger          holds nodes of level S and above until their sibling arrives, issues the pair as a
-                            job, holds the 12-chunk window
+                            job, holds the 16-chunk window
 top    node_arbiter         the chain of node_merge_stage instances and the output register of the node stream
 top    node_merge_stage     one per core tap: joins that core's nodes to the westward node bus
 top    reg_port             register decode in clk_reg, handshake crossing, core-domain registers
@@ -163,7 +163,7 @@ least 172 cycles a permutation, and six cores at least 28.7 cycles. The requirem
 the lanes are at least 80% busy. Partial rounds alone fill 16 of 34 slots in 17 cycles, so the oldest-first rule
 must keep contexts staggered between full and partial rounds; the reference model's schedule estimate and the
 testbench's workload figure measure it. With S = 1 a chunk needs three permutations in series before it can merge
-and the 12-chunk window then limits the rate, so S = 1 is not held to 36 cycles.
+and the 16-chunk window then limits the rate, so S = 1 is not held to 36 cycles.
 
 Memories
 ~~~~~~~~
@@ -171,7 +171,7 @@ Memories
 =============  =================  =========  ====================================================================
 Instance       Macro              Wrapper    Use
 =============  =================  =========  ====================================================================
-u_tile0        fakeram_256x64     sram_256x64  even elements of the chunk's rows
+u_tile0        fakeram_256x64     sram_256x64  even elements of the rows, one or two chunks
 u_tile1        fakeram_256x64     sram_256x64  odd elements
 u_pending      fakeram7_64x256    sram_64x256  words 0 to 31: pending nodes at {level[2:0], pair[1:0]};
                                                words 32 to 47: job j's left digest at 32 + 2j, right at 33 + 2j;
@@ -183,10 +183,16 @@ Every macro is single-ported: one access a cycle, read data in the next cycle, u
 access. A write that arrives from the spine has priority, since the bus has no backpressure, and a read that loses
 is retried in the next cycle.
 
-A chunk's row r, beat b is written to both tiles at address r L/2 + b, with r the row's index within the chunk.
-A 4-element chunk of the row is read in two cycles. The tile holds one chunk; ``credit_tile`` pulses once every
-beat of the chunk has been read, and the distributor may then send the core its next chunk. A row is started only
-after its last beat has been written.
+The tile holds one chunk in each of its slots. It has two slots when two chunks fit in its 256 words
+(2^S L <= 256) and one slot otherwise. Chunks fill the slots in ring order, and the ring starts again at slot 0
+whenever the tile is empty. Row r, beat b of the chunk in slot k is written to both tiles at address
+k 2^S L/2 + r L/2 + b, with r the row's index within the chunk. A 4-element chunk of the row is read in two
+cycles. A row is started only after its last beat has been written, and rows start in arrival order across the
+slots. Each slot keeps its chunk's base index and a count of its rows read, because the rows of two chunks can
+finish reading out of order. ``credit_tile`` pulses once for a slot when every row of its chunk has been read,
+and the distributor may then send the core another chunk. The pulses follow the order in which the slots were
+filled: a slot read out first waits for the older slot's pulse, since the next chunk is written into the older
+slot.
 
 A merger job arrives as four beats for job slot j: beats 0 and 1 carry the left digest's elements 0, 1 and 2, 3,
 beats 2 and 3 the right digest's. The core gathers two beats in a 256-bit register and writes one word. Jobs start
@@ -210,7 +216,7 @@ in_level        job: the parent node's level
 in_slot         job: its slot (0 to 7)
 in_beat         job: beat number (0 to 3)
 in_last         row: last beat of the row
-credit_tile     one-cycle pulse: the tile is empty
+credit_tile     one-cycle pulse: a tile slot is free
 credit_job      one-cycle pulse: one job slot is free
 node_*          a push interface: see below
 cfg_chunk_log   S
@@ -231,19 +237,20 @@ Row distributor
 ~~~~~~~~~~~~~~~
 
 The distributor counts rows and beats against the settings, checks ``row_index`` and ``row_last`` as the interface
-page specifies, and sends the beats of chunk c to core c mod 6. It holds one tile credit for each core. It takes
-rows of chunk c only while the core's tile credit is there and c < c_old + 12, with c_old the oldest chunk whose
-root has not yet been paired or sent as the tree's root. Job beats and constant writes share the eastward bus. A
-job's four beats go out in consecutive cycles and are not interleaved with rows. A constant write goes to every
-core. A job goes to the core with job credit that is next in round-robin order.
+page specifies, and sends the beats of chunk c to core c mod 6. It keeps a count of tile credits for each core, set
+at START to the core's number of tile slots, less one for each chunk that it starts on the core and plus one for
+each ``credit_tile`` pulse. It starts chunk c only while core c mod 6 has a tile credit and c < c_old + 16, with
+c_old the oldest chunk whose root has not yet been paired or sent as the tree's root. Job beats and constant writes
+share the eastward bus. A job's four beats go out in consecutive cycles and are not interleaved with rows. A
+constant write goes to every core. A job goes to the core with job credit that is next in round-robin order.
 
 Tree merger
 ~~~~~~~~~~~
 
 The merger watches the node stream at the block's output and acts on each transferred node (l, i) with S <= l < n.
 If its sibling is in the table, the pair is removed and queued as a job for (l + 1, i >> 1); otherwise the node is
-stored. The table has 24 entries. With chunks started in order and the 12-chunk window, the table holds at most
-about n - S + 8 nodes; the reference model reports the peak and an assertion checks that the table never overflows.
+stored. The table has 24 entries. With chunks started in order and the 16-chunk window, the table holds at most
+about n - S + 10 nodes (21 of 24 at n - S = 14 in the reference model); the reference model reports the peak and an assertion checks that the table never overflows.
 A node at level n is the root, and its transfer ends the tree. Because the merger acts only on transferred nodes,
 the root is the last node to leave the block.
 

@@ -8,11 +8,13 @@ module leaf_sponge (
   output logic         row_start,
   input  logic [7:0]   row_base,
   input  logic [31:0]  row_index,
+  input  logic         row_slot,
   output logic         read_valid,
   output logic [7:0]   read_address,
   input  logic         read_grant,
   input  logic [127:0] read_data,
   output logic         row_read_done,
+  output logic         row_read_slot,
 
   // merger jobs
   input  logic         job_ready,
@@ -55,6 +57,7 @@ module leaf_sponge (
   logic [5:0]  chunk [4];
   logic [7:0]  base [4];
   logic [31:0] index [4];
+  logic [3:0]  slot;
 
   logic [1:0]  free_ctx;
   logic        any_free;
@@ -156,6 +159,7 @@ module leaf_sponge (
       chunk[free_ctx] <= 6'd0;
       base[free_ctx] <= row_base;
       index[free_ctx] <= row_index;
+      slot[free_ctx] <= row_slot;
     end
     if (read_state == READ_SETUP) begin
       chunk[read_ctx] <= chunk[read_ctx] + 6'd1;
@@ -215,6 +219,7 @@ module leaf_sponge (
   end
 
   assign read_valid = read_state == READ_FIRST || read_state == READ_SECOND;
+  assign row_read_slot = slot[read_ctx];
   assign row_read_done = read_state == READ_SECOND && read_grant && read_last_chunk;
 
   // tile data is valid only in the cycle after its read

@@ -61,7 +61,9 @@ module mtb_core #(
   logic         row_start;
   logic [7:0]   row_base;
   logic [31:0]  row_index;
+  logic         row_slot;
   logic         row_read_done;
+  logic         row_read_slot;
   logic         tile_credit;
   logic         tile_empty;
   logic         leaf_load_valid;
@@ -157,7 +159,9 @@ module mtb_core #(
     .row_start     (row_start),
     .row_base      (row_base),
     .row_index     (row_index),
+    .row_slot      (row_slot),
     .row_read_done (row_read_done),
+    .row_read_slot (row_read_slot),
     .credit        (tile_credit),
     .empty         (tile_empty)
   );
@@ -170,11 +174,13 @@ module mtb_core #(
     .row_start     (row_start),
     .row_base      (row_base),
     .row_index     (row_index),
+    .row_slot      (row_slot),
     .read_valid    (tile_read_valid),
     .read_address  (tile_read_address),
     .read_grant    (tile_read_grant),
     .read_data     (tile_read_data),
     .row_read_done (row_read_done),
+    .row_read_slot (row_read_slot),
     .job_ready     (job_ready),
     .job_take      (job_take),
     .take_ctx      (take_ctx),

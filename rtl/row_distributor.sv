@@ -77,7 +77,9 @@ module row_distributor (
   logic              window_open;
   logic [2:0]        chunk_core;
   logic [2:0]        row_core;
-  logic [5:0]        tile_free;
+  logic              two_slots;
+  logic [5:0][1:0]   tile_credit;
+  logic [5:0]        tile_taken;
   logic              chunk_tile_free;
   logic              row_send;
 
@@ -139,7 +141,7 @@ module row_distributor (
   assign head_index = row_entry[row_read][159:128];
   assign head_data = row_entry[row_read][127:0];
 
-  // chunk c goes to core c mod 6 once its tile is free and c < c_old + 12
+  // chunk c goes to core c mod 6 while the core has a tile credit and c < c_old + 16
   assign last_beat = {cfg_row_quads, 1'b1};
   assign chunk_last_row = 6'((7'd1 << cfg_chunk_log) - 7'd1);
   assign row_end = beat == last_beat;
@@ -160,7 +162,7 @@ module row_distributor (
       err_row_order <= 1'b0;
       err_row_length <= 1'b0;
     end else begin
-      window_open <= chunk_count - chunk_oldest < 14'd12;
+      window_open <= chunk_count - chunk_oldest < 14'd16;
       err_row_order <= row_send && beat == 7'd0 && head_index != {12'd0, row};
       err_row_length <= row_send && head_last != row_end;
       if (start) begin
@@ -184,16 +186,27 @@ module row_distributor (
     end
   end
 
-  // tile credits, one per core
+  // tile credits, one per slot, two where two chunks fit in the 256 words
+  assign two_slots = 7'(cfg_row_quads) + 7'd1 <= 7'd64 >> cfg_chunk_log;
+
+  for (genvar core = 0; core < 6; core++) begin : g_tile
+    assign tile_taken[core] = row_send && chunk_start && chunk_core == 3'(core);
+
+    tile_credit_bound: assert property (@(posedge clk_core) disable iff (reset)
+      credit_tile[core] && !tile_taken[core] |-> tile_credit[core] < (two_slots ? 2'd2 : 2'd1));
+  end
+
   always_ff @(posedge clk_core) begin
     if (reset) begin
-      tile_free <= '1;
+      tile_credit <= '0;
     end else begin
       for (int core = 0; core < 6; core++) begin
-        if (credit_tile[core]) begin
-          tile_free[core] <= 1'b1;
-        end else if (row_send && chunk_start && chunk_core == 3'(core)) begin
-          tile_free[core] <= 1'b0;
+        if (start) begin
+          tile_credit[core] <= two_slots ? 2'd2 : 2'd1;
+        end else if (credit_tile[core] && !tile_taken[core]) begin
+          tile_credit[core] <= tile_credit[core] + 2'd1;
+        end else if (tile_taken[core] && !credit_tile[core]) begin
+          tile_credit[core] <= tile_credit[core] - 2'd1;
         end
       end
     end
@@ -215,7 +228,7 @@ module row_distributor (
     chunk_tile_free = 1'b0;
     chosen_slot = '0;
     for (int core = 0; core < 6; core++) begin
-      chunk_tile_free = chunk_tile_free | (tile_free[core] && chunk_core == 3'(core));
+      chunk_tile_free = chunk_tile_free | (tile_credit[core] != 2'd0 && chunk_core == 3'(core));
       chosen_slot = chosen_slot | (job_slot_next[core] & {3{chosen_core == 3'(core)}});
     end
   end
@@ -306,6 +319,8 @@ module row_distributor (
   assign bus_last = row_end;
 
   no_constant_inside_job: assert property (@(posedge clk_core) disable iff (reset) const_valid |-> !job_active);
+  no_tile_credit_at_start: assert property (@(posedge clk_core) disable iff (reset)
+    start |-> credit_tile == '0);
   job_credit_kept: assert property (@(posedge clk_core) disable iff (reset) job_start |-> |(job_sent & has_credit));
 
 endmodule

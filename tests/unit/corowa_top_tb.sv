@@ -207,7 +207,8 @@ module corowa_top_tb;
   // credits, chunk window and job beats as each core sees them
   int           protocol_errors = 0;
   logic         reset_copy [6];
-  longint       tile_chunk [6];
+  longint       tile_chunk [6][2];
+  int           tile_count [6];
   int           job_slots [6][$];
   int           last_job_beat [6];
   int           last_job_slot [6];
@@ -221,15 +222,19 @@ module corowa_top_tb;
   endtask
 
   task automatic clear_core(int core);
-    tile_chunk[core] = -1;
+    tile_count[core] = 0;
     job_slots[core].delete();
     last_job_beat[core] = 3;
   endtask
 
   task automatic observe_credits(int core, logic tile, logic job);
     if (tile) begin
-      if (tile_chunk[core] < 0) protocol_fail($sformatf("core %0d returned a tile it did not hold", core));
-      tile_chunk[core] = -1;
+      if (tile_count[core] == 0) begin
+        protocol_fail($sformatf("core %0d returned a tile it did not hold", core));
+      end else begin
+        tile_chunk[core][0] = tile_chunk[core][1];
+        tile_count[core]--;
+      end
     end
     if (job) begin
       if (job_slots[core].size() == 0) protocol_fail($sformatf("core %0d returned a job slot it did not hold", core));
@@ -263,13 +268,17 @@ module corowa_top_tb;
       2'd0: begin
         longint chunk;
         chunk = longint'(index) >> tree_s;
-        if (tile_chunk[core] < 0) begin
-          tile_chunk[core] = chunk;
-          if (chunk >= chunk_oldest + 12) protocol_fail($sformatf("chunk %0d started with chunk %0d unpaired", chunk,
+        // the tile holds two chunks where both fit in its 256 words
+        if (tile_count[core] == 0 || tile_chunk[core][tile_count[core] - 1] != chunk) begin
+          if (tile_count[core] == ((tree_beats << tree_s) <= 128 ? 2 : 1)) begin
+            protocol_fail($sformatf("chunk %0d sent to core %0d while its tile holds chunk %0d", chunk, core,
+                                    tile_chunk[core][0]));
+          end else begin
+            tile_chunk[core][tile_count[core]] = chunk;
+            tile_count[core]++;
+          end
+          if (chunk >= chunk_oldest + 16) protocol_fail($sformatf("chunk %0d started with chunk %0d unpaired", chunk,
                                                                   chunk_oldest));
-        end else if (tile_chunk[core] != chunk) begin
-          protocol_fail($sformatf("chunk %0d sent to core %0d while its tile holds chunk %0d", chunk, core,
-                                  tile_chunk[core]));
         end
         if (chunk % 6 != core) begin
           errors++;

@@ -244,6 +244,8 @@ module mtb_core_tb;
   int           perms;
   int           tile_credits;
   int           job_credits;
+  int           early_reads = 0;
+  int           both_held = 0;
 
   int           unknown_outputs = 0;
 
@@ -275,6 +277,12 @@ module mtb_core_tb;
       end
       if (credit_tile) begin
         tile_credits++;
+      end
+      if (u_dut.u_row_tile.read_complete != 0 && !u_dut.u_row_tile.credit) begin
+        early_reads++;
+      end
+      if (u_dut.u_row_tile.occupied == 2'b11) begin
+        both_held++;
       end
       if (credit_job) begin
         job_credits++;
@@ -390,7 +398,7 @@ module mtb_core_tb;
       if (job < job_count && cycles >= job_start + job_spacing * job && job - job_credits < 8) begin
         send_job((5 + 3 * job) % 8, chunk_log + 4 + job, 1000 + job);
         job++;
-      end else if (chunk < chunk_count && tile_credits >= chunk && bus.size() <= 4) begin
+      end else if (chunk < chunk_count && tile_credits + ((length << chunk_log) <= 256 ? 2 : 1) > chunk && bus.size() <= 4) begin
         send_row(((first_chunk + 6 * chunk) << chunk_log) + row, length);
         row++;
         if (row == 1 << chunk_log) begin
@@ -486,6 +494,12 @@ module mtb_core_tb;
     run_case("S = 6, L = 8, full tile", 6, 8, 4, 2, 0, 0, 0, 80);
     run_case("S = 2, L = 4, node stalls across four chunks", 2, 4, 3, 4, 0, 0, 0, 40);
     run_case("eight merger jobs back to back", 3, 8, 0, 0, 8, 0, 0, 50);
+    run_case("S = 1, L = 4, many chunks", 1, 4, 0, 40, 0, 0, 0, 100);
+    run_case("S = 1, L = 4, many chunks, stalls", 1, 4, 1, 40, 0, 0, 0, 50);
+    run_case("S = 2, L = 4, many chunks", 2, 4, 2, 30, 0, 0, 0, 100);
+    run_case("S = 1, L = 8, many chunks", 1, 8, 3, 30, 0, 0, 0, 70);
+    run_case("S = 3, L = 4, jobs among many chunks", 3, 4, 4, 12, 6, 100, 400, 80);
+    $display("two chunks held in %0d cycles; a slot read out early in %0d cycles", both_held, early_reads);
 
     // control outputs are known from the end of reset on, in a four-state simulator
     if (unknown_outputs == 0) begin

@@ -433,22 +433,31 @@ module compress_unit (
   // nothing stored here, while a context in use shows in the leaf sponge
   assign empty = entry_valid == 32'd0 && queue_count == 4'd0 && !job_open;
 
+  // assertions start once the pipelined reset has reached this module
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // address map of the pending memory
-  node_store_map: assert property (@(posedge clk) disable iff (rst)
+  node_store_map: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     act_store |-> !pending_address[5] && serve_level < {3'd0, chunk_log});
-  sibling_read_map: assert property (@(posedge clk) disable iff (rst)
+  sibling_read_map: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     act_read |-> !pending_address[5] && serve_level < {3'd0, chunk_log});
-  job_word_map: assert property (@(posedge clk) disable iff (rst)
+  job_word_map: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     write_pending || job_read |-> pending_address[5:4] == 2'b10);
 
   // a waiting context holds a younger pair than the word's owner, whose sibling is older and in progress
-  wait_on_older_pair: assert property (@(posedge clk) disable iff (rst)
+  wait_on_older_pair: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     act && act_room && !serve_top && !write_pending && word_valid && !word_match
     |-> 10'(serve_tag - entry_tag[serve_word]) < 10'd512);
 
-  no_queue_overflow: assert property (@(posedge clk) disable iff (rst)
+  no_queue_overflow: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     queue_push |-> queue_count < 4'd8);
-  one_load_source: assert property (@(posedge clk) disable iff (rst)
+  one_load_source: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     $onehot0({match_start, left_arrives, job_start}));
 
 endmodule

@@ -252,9 +252,18 @@ module leaf_sponge (
   assign load_first = read_first_chunk;
   assign idle = busy == 4'd0;
 
-  grant_only_when_asked: assert property (@(posedge clk) disable iff (rst)
+  // assertions start once the pipelined reset has reached this module
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  grant_only_when_asked: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     load_grant |-> load_valid);
-  release_only_busy: assert property (@(posedge clk) disable iff (rst)
+  release_only_busy: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     release_valid |-> busy[release_ctx]);
 
 endmodule

@@ -319,9 +319,18 @@ module mtb_core #(
   // scan chains are stitched in the layout
   assign scan_out = 4'd0;
 
-  no_load_while_running: assert property (@(posedge clk_core) disable iff (rst)
+  // assertions start once the pipelined reset has reached this module
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_load_while_running: assert property (@(posedge clk_core) disable iff (rst || !reset_seen)
     load_valid_q |-> !running[load_ctx_q]);
-  no_start_while_running: assert property (@(posedge clk_core) disable iff (rst)
+  no_start_while_running: assert property (@(posedge clk_core) disable iff (rst || !reset_seen)
     start_valid_q |-> !running[load_ctx_q]);
 
 endmodule

@@ -37,7 +37,16 @@ module node_buffer #(
     end
   end
 
-  no_overflow: assert property (@(posedge clk_core) disable iff (reset) push |-> !head_valid);
-  no_underflow: assert property (@(posedge clk_core) disable iff (reset) pop |-> head_valid);
+  // assertions start once the pipelined reset has reached this module
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk_core) disable iff (reset || !reset_seen) push |-> !head_valid);
+  no_underflow: assert property (@(posedge clk_core) disable iff (reset || !reset_seen) pop |-> head_valid);
 
 endmodule

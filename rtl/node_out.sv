@@ -72,7 +72,16 @@ module node_out (
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst)
+  // assertions start once the pipelined reset has reached this module
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     push |-> !full);
 
 endmodule

@@ -186,13 +186,22 @@ module row_distributor (
     end
   end
 
+  // assertions start once the pipelined reset has reached this module
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // tile credits, one per slot, two where two chunks fit in the 256 words
   assign two_slots = 7'(cfg_row_quads) + 7'd1 <= 7'd64 >> cfg_chunk_log;
 
   for (genvar core = 0; core < 6; core++) begin : g_tile
     assign tile_taken[core] = row_send && chunk_start && chunk_core == 3'(core);
 
-    tile_credit_bound: assert property (@(posedge clk_core) disable iff (reset)
+    tile_credit_bound: assert property (@(posedge clk_core) disable iff (reset || !reset_seen)
       credit_tile[core] && !tile_taken[core] |-> tile_credit[core] < (two_slots ? 2'd2 : 2'd1));
   end
 
@@ -318,9 +327,9 @@ module row_distributor (
   assign bus_beat = beat_number;
   assign bus_last = row_end;
 
-  no_constant_inside_job: assert property (@(posedge clk_core) disable iff (reset) const_valid |-> !job_active);
-  no_tile_credit_at_start: assert property (@(posedge clk_core) disable iff (reset)
+  no_constant_inside_job: assert property (@(posedge clk_core) disable iff (reset || !reset_seen) const_valid |-> !job_active);
+  no_tile_credit_at_start: assert property (@(posedge clk_core) disable iff (reset || !reset_seen)
     start |-> credit_tile == '0);
-  job_credit_kept: assert property (@(posedge clk_core) disable iff (reset) job_start |-> |(job_sent & has_credit));
+  job_credit_kept: assert property (@(posedge clk_core) disable iff (reset || !reset_seen) job_start |-> |(job_sent & has_credit));
 
 endmodule

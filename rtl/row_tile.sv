@@ -182,13 +182,22 @@ module row_tile (
     .rdata (read_data[127:64])
   );
 
-  no_write_into_released_slot: assert property (@(posedge clk) disable iff (rst)
+  // assertions start once the pipelined reset has reached this module
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_write_into_released_slot: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     credit |-> !(write_valid && write_slot == release_slot));
-  no_start_beyond_written: assert property (@(posedge clk) disable iff (rst)
+  no_start_beyond_written: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     row_start |-> row_available);
-  no_rows_beyond_slots: assert property (@(posedge clk) disable iff (rst)
+  no_rows_beyond_slots: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     rows_waiting <= (two_slots ? 8'd2 : 8'd1) << chunk_log);
-  read_only_occupied: assert property (@(posedge clk) disable iff (rst)
+  read_only_occupied: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     row_read_done |-> occupied[row_read_slot]);
 
 endmodule

@@ -133,9 +133,18 @@ module tree_merger (
 
   assign chunk_oldest = {oldest_pair, 1'b0};
 
-  table_never_overflows: assert property (@(posedge clk_core) disable iff (reset) insert |-> !(&entry_valid));
-  one_job_at_a_time: assert property (@(posedge clk_core) disable iff (reset) paired |-> !job_valid);
-  pair_inside_window: assert property (@(posedge clk_core) disable iff (reset)
+  // assertions start once the pipelined reset has reached this module
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  table_never_overflows: assert property (@(posedge clk_core) disable iff (reset || !reset_seen) insert |-> !(&entry_valid));
+  one_job_at_a_time: assert property (@(posedge clk_core) disable iff (reset || !reset_seen) paired |-> !job_valid);
+  pair_inside_window: assert property (@(posedge clk_core) disable iff (reset || !reset_seen)
     chunk_paired |-> head_pair - oldest_pair < 13'd8);
 
 endmodule

@@ -62,3 +62,5 @@ early-%: $(BUILD_DIR)/%/place.odb
 	$(SIGNOFF) signoff/$*.toml --early $(BUILD_DIR)/$*/place.def
 
 early-corowa_mtb: abstract-mtb_core
+
+include tests/tests.mk

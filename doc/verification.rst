@@ -158,5 +158,4 @@ each plusargs entry, adding ``+period_ns`` for ``clk_core``. By hand, with the R
     obj_dir/sim +test=workload +period_ns=0.909
 
 ``FILES`` needs a model of ``fakeram_256x64`` whose write replaces the word, because the kit's model ORs the
-write data into it. The command for the four-state simulator is in ``tools/``. Known misses of the bench stand in
-``tb/pending``.
+write data into it; ``models/fakeram_256x64.v`` is one. Known misses of the bench stand in ``signoff/pending``.

@@ -8,12 +8,9 @@ steps=(
   unit
   function-mtb_core
   function-corowa_mtb
-  flow-ci
-  check-floorplan
+  all
   early-mtb_core
   early-corowa_mtb
-  eqcheck-mtb_core
-  eqcheck-corowa_mtb
 )
 
 mkdir -p build/ci

@@ -58,7 +58,7 @@ check-floorplan: place-mtb_core place-corowa_mtb
 
 early: $(foreach level,$(LEVELS),early-$(level))
 
-early-%: $(BUILD_DIR)/%/place.odb
+$(addprefix early-,$(LEVELS)): early-%: $(BUILD_DIR)/%/place.odb
 	$(SIGNOFF) signoff/$*.toml --early $(BUILD_DIR)/$*/place.def
 
 early-corowa_mtb: abstract-mtb_core

@@ -27,7 +27,8 @@ foreach module $blackbox {
 read_rtl -top $top {*}$rtl
 
 read_sdc -read_dir /opt/signoff $sdc
-synthesize -effort medium
+# the inner stages guide the equivalence check and leave the netlist as it is
+synthesize -effort medium -stages $stages
 
 file mkdir $reports
 report_results > $reports/synth_results.txt

@@ -4,52 +4,145 @@ BUILD_DIR ?= build
 THREADS ?= 8
 LEVELS = mtb_core corowa_mtb
 CORNERS = SS TT FF
+MODES = func shift
+STAGES = floorplan place cts groute route final
 
 RTL ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
-FLOW_COMMON = flow/platform.tcl flow/common.tcl flow/scan.tcl
+FLOW_COMMON = flow/platform.tcl flow/common.tcl tools/layout_hooks.tcl
 PARTITION = $(BUILD_DIR)/mtb_core
 TOP = $(BUILD_DIR)/corowa_mtb
+VIEWS = $(PARTITION)/views/mtb_core.lef $(foreach corner,$(CORNERS),$(PARTITION)/views/mtb_core_$(corner).lib)
+
+# CPUS pins every run to a set of processors (taskset's list, such as 0-7); empty leaves them free
+CPUS ?=
+PIN = $(if $(CPUS),taskset -c $(CPUS))
+STAMP = python3 scripts/stamp.py
 
 export BUILD_DIR THREADS
 
-.PHONY: all check-floorplan early $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) early-$(level)) abstract-mtb_core
+.PHONY: all check-floorplan early flow-ci images FORCE abstract-mtb_core \
+  $(foreach level,$(LEVELS),synth-$(level) $(foreach stage,$(STAGES) gds check equivalence early,$(stage)-$(level)))
 .DELETE_ON_ERROR:
+.SECONDARY:
 
 all: place-mtb_core place-corowa_mtb check-floorplan
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD_DIR)/$(level)/synth/$(level).v))
-$(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD_DIR)/$(level)/floorplan.odb))
-$(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD_DIR)/$(level)/place.odb))
-abstract-mtb_core: $(PARTITION)/views/mtb_core.lef $(foreach corner,$(CORNERS),$(PARTITION)/views/mtb_core_$(corner).lib)
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(level): $(BUILD_DIR)/$(level)/$(stage).odb)))
+$(foreach level,$(LEVELS),$(eval gds-$(level): $(BUILD_DIR)/$(level)/final/$(level).gds))
+$(foreach level,$(LEVELS),$(eval check-$(level): $(foreach mode,$(MODES),$(BUILD_DIR)/$(level)/checks_$(mode).txt)))
+abstract-mtb_core: $(VIEWS)
+
+# Each stage depends on a stamp of its sources' contents, which scripts/stamp.py rewrites only when
+# they change; a fresh checkout with build/ kept then reruns nothing.
+level_sources = flow/$(1)/setup.tcl $(wildcard constraints/$(1).*.sdc) /opt/signoff/sdc.tcl $(FLOW_COMMON)
+stage_sources = flow/$(2).tcl $(call level_sources,$(1)) \
+  $(if $(filter floorplan place,$(2)),flow/scan.tcl) \
+  $(if $(filter floorplan,$(2)),flow/$(1)/floorplan.tcl) \
+  $(if $(filter cts,$(2)),flow/$(1)/clock.tcl) \
+  $(if $(filter check,$(2)),tools/sdc_messages.tcl)
+
+$(BUILD_DIR)/%/synth.inputs: FORCE
+	@$(STAMP) $@ $(RTL) $(wildcard constraints/$*.*.sdc) /opt/signoff/sdc.tcl tools/synth.tcl flow/platform.tcl
+
+$(foreach stage,$(STAGES),$(eval \
+$(BUILD_DIR)/%/$(stage).inputs: FORCE ; @$$(STAMP) $$@ $$(call stage_sources,$$*,$(stage))))
+
+# A stamp serves one target alone: make takes a stamp that it has visited as changed for the next
+# target that depends on it, even when the file kept its date.
+$(foreach mode,$(MODES),$(eval \
+$(BUILD_DIR)/%/check_$(mode).inputs: FORCE ; @$$(STAMP) $$@ $$(call stage_sources,$$*,check)))
+
+$(PARTITION)/abstract_%.inputs: FORCE
+	@$(STAMP) $@ $(call stage_sources,mtb_core,abstract)
+
+$(BUILD_DIR)/%/gds.inputs: FORCE
+	@$(STAMP) $@ scripts/merge_gds.py
+
+$(BUILD_DIR)/%/image.inputs: FORCE
+	@$(STAMP) $@ scripts/layout_image.py scripts/merge_gds.py
+
+$(BUILD_DIR)/%/equivalence.inputs: FORCE
+	@$(STAMP) $@ tools/equivalence.tcl flow/platform.tcl $(RTL) $(wildcard models/*.v)
+
+FORCE:
 
 # synthesis
-$(PARTITION)/synth/mtb_core.v: $(RTL) constraints/mtb_core.func.sdc constraints/mtb_core.common.sdc tools/synth.tcl flow/platform.tcl
+$(PARTITION)/synth/mtb_core.v: $(PARTITION)/synth.inputs
 	mkdir -p $(@D)
-	$(SYNTHESIS) top mtb_core netlist $@ sdc constraints/mtb_core.func.sdc reports $(@D) \
-	  rtl "$(RTL)" threads $(THREADS) > $(@D)/synth.log 2>&1
+	$(PIN) $(SYNTHESIS) top mtb_core netlist $@ sdc constraints/mtb_core.func.sdc reports $(@D) \
+	  rtl "$(RTL)" threads $(THREADS) stages $(@D)/stages > $(@D)/synth.log 2>&1
 
-$(TOP)/synth/corowa_mtb.v: $(RTL) constraints/corowa_mtb.func.sdc constraints/corowa_mtb.common.sdc \
-                constraints/corowa_mtb.crossings.sdc tools/synth.tcl flow/platform.tcl $(PARTITION)/views/mtb_core_SS.lib
+$(TOP)/synth/corowa_mtb.v: $(TOP)/synth.inputs $(PARTITION)/views/mtb_core_SS.lib
 	mkdir -p $(@D)
-	$(SYNTHESIS) top corowa_mtb netlist $@ sdc constraints/corowa_mtb.func.sdc reports $(@D) \
-	  rtl "$(RTL)" blackbox mtb_core libs $(PARTITION)/views/mtb_core_SS.lib threads $(THREADS) > $(@D)/synth.log 2>&1
+	$(PIN) $(SYNTHESIS) top corowa_mtb netlist $@ sdc constraints/corowa_mtb.func.sdc reports $(@D) \
+	  rtl "$(RTL)" blackbox mtb_core libs $(PARTITION)/views/mtb_core_SS.lib threads $(THREADS) \
+	  stages $(@D)/stages > $(@D)/synth.log 2>&1
 
 # layout stages, each from the database of the one before
+previous_floorplan = synth/$(1).v
+previous_place = floorplan.odb
+previous_cts = place.odb
+previous_groute = cts.odb
+previous_route = groute.odb
+previous_final = route.odb
+
 .SECONDEXPANSION:
-$(BUILD_DIR)/%/floorplan.odb: $(BUILD_DIR)/%/synth/$$*.v flow/floorplan.tcl flow/%/setup.tcl flow/%/floorplan.tcl $(FLOW_COMMON)
-	LEVEL=$* $(ROUTER) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1
+$(foreach stage,$(STAGES),$(eval \
+$(BUILD_DIR)/%/$(stage).odb: $(BUILD_DIR)/%/$$$$(call previous_$(stage),$$$$*) $(BUILD_DIR)/%/$(stage).inputs ; \
+	LEVEL=$$* $$(PIN) $$(ROUTER) flow/$(stage).tcl > $$(@D)/$(stage).log 2>&1))
 
-$(BUILD_DIR)/%/place.odb: $(BUILD_DIR)/%/floorplan.odb flow/place.tcl flow/%/setup.tcl $(FLOW_COMMON)
-	LEVEL=$* $(ROUTER) flow/place.tcl > $(@D)/place.log 2>&1
+# the top reads the partition as a hard block at every stage
+$(foreach stage,$(STAGES),$(TOP)/$(stage).odb): $(VIEWS)
 
-$(TOP)/floorplan.odb: $(PARTITION)/views/mtb_core.lef
-
-# partition views for the top, one corner a session
-$(PARTITION)/views/mtb_core_%.lib: $(PARTITION)/place.odb flow/abstract.tcl
+# partition views for the top, from the routed database, one corner a session
+$(PARTITION)/views/mtb_core_%.lib: $(PARTITION)/final.odb $(PARTITION)/abstract_%.inputs
 	mkdir -p $(@D)
-	LEVEL=mtb_core CORNER=$* $(ROUTER) flow/abstract.tcl > $(@D)/abstract_$*.log 2>&1
+	LEVEL=mtb_core CORNER=$* $(PIN) $(ROUTER) flow/abstract.tcl > $(@D)/abstract_$*.log 2>&1
 
 $(PARTITION)/views/mtb_core.lef: $(PARTITION)/views/mtb_core_SS.lib
+
+# timing and constraint checks of the final layout, one mode a session
+$(BUILD_DIR)/%/checks_func.txt: $(BUILD_DIR)/%/final.odb $(BUILD_DIR)/%/check_func.inputs
+	LEVEL=$* MODE=func $(PIN) $(ROUTER) flow/check.tcl > $(@D)/check_func.log 2>&1
+
+$(BUILD_DIR)/%/checks_shift.txt: $(BUILD_DIR)/%/final.odb $(BUILD_DIR)/%/check_shift.inputs
+	LEVEL=$* MODE=shift $(PIN) $(ROUTER) flow/check.tcl > $(@D)/check_shift.log 2>&1
+
+$(TOP)/checks_func.txt $(TOP)/checks_shift.txt: $(VIEWS)
+
+# GDS: the cells' layouts merged into the final DEF, and at the top the partition's GDS as well
+$(PARTITION)/final/mtb_core.gds: $(PARTITION)/final.odb $(PARTITION)/gds.inputs
+	$(PIN) $(PYTHON_EXE) scripts/merge_gds.py --def $(PARTITION)/final/mtb_core.def --lef $(PARTITION)/final/lef.list \
+	  --out $@ > $(PARTITION)/gds.log 2>&1
+
+$(TOP)/final/corowa_mtb.gds: $(TOP)/final.odb $(TOP)/gds.inputs $(PARTITION)/final/mtb_core.gds
+	$(PIN) $(PYTHON_EXE) scripts/merge_gds.py --def $(TOP)/final/corowa_mtb.def --lef $(TOP)/final/lef.list \
+	  --block mtb_core=$(PARTITION)/final/mtb_core.gds --out $@ > $(TOP)/gds.log 2>&1
+
+# layout pictures for the documents, generated and committed
+images: doc/mtb_core.png doc/corowa_mtb.png
+
+doc/%.png: $(BUILD_DIR)/%/final.odb $(BUILD_DIR)/%/image.inputs
+	$(PYTHON_EXE) scripts/layout_image.py --def $(BUILD_DIR)/$*/final/$*.def --lef $(BUILD_DIR)/$*/final/lef.list \
+	  --out $@ --command "make $@"
+
+# equivalence of each level's final netlist to the RTL
+$(foreach level,$(LEVELS),$(eval equivalence-$(level): $(BUILD_DIR)/$(level)/equivalence/pass))
+
+$(BUILD_DIR)/%/equivalence/pass: $(BUILD_DIR)/%/final.odb $(BUILD_DIR)/%/synth/$$*.v $(BUILD_DIR)/%/equivalence.inputs
+	rm -f $@
+	mkdir -p $(@D)
+	$(PIN) $(EQUIVALENCE_SETUP) level $* rtl "$(RTL)" threads $(THREADS) > $(@D)/setup.log 2>&1
+	cd $(realpath $(BUILD_DIR))/$* && $(PIN) $(EQUIVALENCE) --config equivalence/job.yaml > equivalence/check.log 2>&1
+	touch $@
+
+$(TOP)/equivalence/pass: $(VIEWS)
+
+# CI: both levels at full size through detailed routing, the flow's checks, then equivalence
+flow-ci: $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final.odb check-$(level))
+	python3 scripts/check_flow.py --build $(BUILD_DIR) --pending signoff/pending $(LEVELS)
+	$(MAKE) $(foreach level,$(LEVELS),equivalence-$(level))
 
 # checks
 check-floorplan: place-mtb_core place-corowa_mtb

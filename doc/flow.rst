@@ -3,46 +3,67 @@ Implementation flow
 
 Two levels are hardened: the partition ``mtb_core``, built once and placed six times, and the top
 ``corowa_mtb``, which reads the partition as a hard block through its LEF and its Liberty views. Each level
-goes through synthesis, floorplan and placement, and each stage starts from the database of the stage before.
-The tools behind each step and their versions are listed in ``tools/README.rst``.
+goes through synthesis, floorplan, placement, clock tree, global and detailed routing and a final stage with
+fill, and each stage starts from the database of the stage before. The partition's views come from its final
+database, so the top is built on the routed partition. The tools behind each step and their versions are
+listed in ``tools/README.rst``.
 
 Stages
 ------
 
-=========  ==========================  ============================================================
-Stage      Script                      Result in ``build/LEVEL/``
-=========  ==========================  ============================================================
-synth      ``tools/synth.tcl``         ``synth/LEVEL.v``, ``synth/synth_*.txt``
-floorplan  ``flow/floorplan.tcl``      ``floorplan.odb``, ``floorplan.def``, ``floorplan.log``
-place      ``flow/place.tcl``          ``place.odb``, ``place.def``, ``place.rpt``, ``place.log``
-views      ``flow/abstract.tcl``       ``views/mtb_core.lef``, ``views/mtb_core_{SS,TT,FF}.lib`` (partition)
-=========  ==========================  ============================================================
+===========  ==========================================  =====================================================================
+Stage        Script                                      Result in ``build/LEVEL/``
+===========  ==========================================  =====================================================================
+synth        ``tools/synth.tcl``                         ``synth/LEVEL.v``, ``synth/synth_*.txt``, ``synth/stages/``
+floorplan    ``flow/floorplan.tcl``                      ``floorplan.odb``, ``floorplan.def``, ``floorplan.log``
+place        ``flow/place.tcl``                          ``place.odb``, ``place.def``, ``place.rpt``
+cts          ``flow/cts.tcl``, ``flow/LEVEL/clock.tcl``  ``cts.odb``, ``cts.def``, ``cts.rpt``
+groute       ``flow/groute.tcl``                         ``groute.odb``, ``groute.def``, ``groute.rpt``
+route        ``flow/route.tcl``                          ``route.odb``, ``route.def``, ``route_drc.rpt``, ``antenna.rpt``
+final        ``flow/final.tcl``                          ``final.odb``, ``final/LEVEL.{def,v,spef}``, ``final.rpt``, ``final_checks.txt``
+check        ``flow/check.tcl``                          ``checks_MODE.txt``, ``check_MODE.rpt``, one session for each mode
+views        ``flow/abstract.tcl``                       ``views/mtb_core.lef``, ``views/mtb_core_{SS,TT,FF}.lib`` (partition)
+gds          ``scripts/merge_gds.py``                    ``final/LEVEL.gds``
+equivalence  ``tools/equivalence.tcl``                   ``equivalence/``, with ``equivalence/pass`` after a proof
+===========  ==========================================  =====================================================================
 
 The floorplan stage reads the netlist, swaps every flop for its scan twin, sizes the outline, places the
 memories or partitions, cuts the rows, inserts taps, builds the power grid and places the pins. The place
 stage runs a first global placement, stitches the scan chains by location, places again driven by timing,
-repairs slew, capacitance and setup, and legalizes. Setup repair aims 15 ps past the clock, to leave room
-for the clock tree and the routes. Timing is reported at the SS corner with the SDC's derates and ideal
-clocks; clock tree, routing and hold repair are later stages.
-
-The partition's views are written one corner per session from the placed database, with the port drivers
-left out (``skip_port_drivers``) and the derates removed, because the top applies its own.
+repairs slew, capacitance and setup, and legalizes. In the partition it first puts a buffer on each input port,
+which the repairs keep, since sign-off wants a buffer at each port that switches and the repairs had taken out
+those of ``in_valid`` and ``node_ready``; the outputs leave through the inverter behind each flop. The top adds
+none: its west end has no room to spare at its exit (see below). Every stage logs to ``STAGE.log`` beside its results. Up to placement the SS corner alone
+is loaded, with ideal clocks; from the clock tree on, the slow (SS) and fast (FF) corners are loaded together,
+so that each repair sees both.
 
 Running
 -------
 
-======================================  ==============================================================
-Command                                 Effect
-======================================  ==============================================================
-``make``                                both levels to placement, then ``check-floorplan``
-``make place-mtb_core``                 one level to one stage (``synth-``, ``floorplan-``, ``place-``)
-``make abstract-mtb_core``              the partition's LEF and its three Liberty views
-``make check-floorplan``                ``scripts/check_floorplan.py`` on both placed DEFs
-``make early-mtb_core``                 ``signoff run signoff/mtb_core.toml --early`` on the placed DEF
-======================================  ==============================================================
+=================================  =====================================================================================
+Command                            Effect
+=================================  =====================================================================================
+``make``                           both levels to placement, then ``check-floorplan``
+``make STAGE-LEVEL``               one level up to one stage, for STAGE in ``synth floorplan place cts groute route final``
+``make route-LEVEL``               the level through detailed routing
+``make gds-LEVEL``                 the level's final GDS (the top's holds the partition's)
+``make check-LEVEL``               the timing and constraint checks of the final layout in both modes
+``make abstract-mtb_core``         the partition's LEF and its three Liberty views
+``make equivalence-LEVEL``         equivalence of the level's final netlist to the RTL
+``make flow-ci``                   both levels through the final stage, ``scripts/check_flow.py``, then ``equivalence-*``
+``make images``                    ``doc/mtb_core.png`` and ``doc/corowa_mtb.png`` from the final DEFs
+``make check-floorplan``           ``scripts/check_floorplan.py`` on both placed DEFs
+``make early-mtb_core``            ``signoff run signoff/mtb_core.toml --early`` on the placed DEF
+=================================  =====================================================================================
 
-``BUILD_DIR`` (default ``build``) and ``THREADS`` (default 8, passed to both tools) may be set on the
-command line. The RTL list is every file in ``rtl/``, packages first.
+``BUILD_DIR`` (default ``build``) and ``THREADS`` (default 8, passed to every tool) may be set on the command
+line, and ``CPUS`` pins every run to a list of processors (``make flow-ci CPUS=0-7``). The RTL list is every
+file in ``rtl/``, packages first.
+
+Each stage depends on a stamp, ``STAGE.inputs``, that holds the SHA-256 of every source file of the stage: the
+stage script, the level's ``setup.tcl`` and stage files, the constraints of the level, the common scripts and,
+for synthesis, the RTL. ``scripts/stamp.py`` rewrites a stamp only when that list changes, so make reruns a stage
+when the content of its inputs changed, and a fresh checkout beside a kept ``build/`` reruns nothing.
 
 Files
 -----
@@ -50,15 +71,22 @@ Files
 ========================================  ===========================================================================
 File                                      Contents
 ========================================  ===========================================================================
-``flow/platform.tcl``                     kit paths, LEF and Liberty by corner, barred cells, tap cell
-``flow/common.tcl``                       reading views, saving stages, reports, the guide regions
+``flow/platform.tcl``                     kit paths, LEF and Liberty by corner, barred cells, tap and fill cells
+``flow/common.tcl``                       reading views, saving stages, reports, guide regions, the SLVT limit
 ``flow/scan.tcl``                         scan flop swap, clock-domain tracing and chain stitching
-``flow/LEVEL/setup.tcl``                  the level's netlist, SDC, layers, outline settings and scan chains
+``flow/LEVEL/setup.tcl``                  the level's netlist, SDC, layers, outline, scan, clock and repair settings
 ``flow/LEVEL/floorplan.tcl``              the level's outline, macros, rows, power grid, pins and guides
+``flow/LEVEL/clock.tcl``                  the level's clock tree
 ``constraints/LEVEL.MODE.sdc``            clocks, case analysis and port budgets of each level and mode, in ps and fF
 ``constraints/LEVEL.common.sdc``          uncertainty, derates, drivers and loads, shared by both modes
 ``constraints/corowa_mtb.crossings.sdc``  bounds on the clock crossings and the asynchronous resets
+``tools/layout_hooks.tcl``                the steps that use the router's own commands and options
+``tools/sdc_messages.tcl``                the count of SDC warnings of names that match nothing
 ``scripts/check_floorplan.py``            the check of the placed design against the floorplan and scan targets
+``scripts/check_flow.py``                 the check of the final layout of each level, for CI
+``scripts/merge_gds.py``                  the GDS merge in KLayout
+``scripts/layout_image.py``               the layout pictures in ``doc/``
+``scripts/stamp.py``                      the content stamps of the stages
 ========================================  ===========================================================================
 
 Partition floorplan
@@ -73,29 +101,31 @@ Item                                          Value
 tiles, two fakeram_256x64                     16.72 x 42.0 um each, a column at the west edge
 u_pending, fakeram7_64x256                    33.25 x 46.8 um, at the east edge
 u_rc, fakeram7_128x64                         16.72 x 21.6 um, on top of u_pending
+gap between stacked memories                  0.576 um (12 M4 tracks)
 memory area                                   3,322 um2
 halo                                          5.0 um on the pin face, 2.0 um above each column
-memories and halos                            4,204 um2
-standard cells after the scan swap            11,698 um2 (79,002 cells synthesized)
-rows at 62%                                   18,868 um2
-outline                                       194.67 x 119.88 um
 ============================================  ============================================
 
-The tiles are mirrored (MY) so that their M4 pins face east, and u_pending and u_rc stand in R0 with their
-pins facing west. All four are flush with the outline. The rows stop 0.216 um short of the west and east
-edges and 0.54 um short of the north and south edges, so that no rail or strap ends on the outline and the
-supply pins are on M6 alone. The macros lie partly outside the rows and are placed by their coordinates.
+The outline width, the cell area and the memories' share are printed in ``floorplan.log``; the current figures
+are in the results below. The tiles are mirrored (MY) so that their M4 pins face east, and u_pending and u_rc
+stand in R0 with their pins facing west. All four are flush with the outline. A stacked memory stands 0.576 um
+above the one below it: abutting, the lowest pins of the upper one lay 48 nm from the obstruction of the lower
+one, closer than the M4 spacing, and the router left two markers there; a gap that is not a whole number of M4
+tracks leaves the pins off the tracks. The rows stop 0.216 um short of the west and east edges and 0.54 um short
+of the north and south edges, so that no rail or strap ends on the outline and the supply pins are on M6 alone.
 
-The issue select is held in a square box in the middle, between the memory columns. Its 402 cells take 80
-um2, and the late change (300 cells and 10 flops) is counted at 47 um2, so the box is 14.3 um square at 62%.
+The issue select is held in a square box in the middle, between the memory columns, sized for its cells and the
+late change (300 cells and 10 flops) at 62%. The box stays through all repairs, so that its room is kept for the
+late change.
 
 All pins are on the north edge on M5, in this order from west to east: ``in_*``, ``cfg_*``, ``credit_*``,
-``stat_*``, ``node_*``, ``scan_*``, then ``clk_core`` and ``rst_core_sync``. Each interface gets a stretch of the
-edge in proportion to its pin count, plus 3 um.
+``clk_core`` and ``rst_core_sync``, ``stat_*``, ``node_*``, ``scan_*``. Each interface gets a stretch of the edge
+in proportion to its pin count, plus 3 um. The clock pin stands near the middle so that the tree reaches the
+memories at both edges early enough for their lead.
 
 The power grid has M1 and M2 rails, M5 straps (0.12 um, 5.4 um pitch) and M6 straps (0.288 um, 5.4 um
 pitch), with the supply pins on M6. The memories' M4 rails join the M5 straps. Signals route on M2 to M6,
-clocks on M4 to M6.
+clock trunks on M4 to M6.
 
 Top floorplan
 -------------
@@ -106,25 +136,39 @@ Item                                   Value
 west end                               80 um
 partitions                             six in R0 on the south edge, from x = 80 um
 channels                               10 um between partitions and after the last one
-outline width                          80 + 6 x (194.67 + 10) = 1,308.0 um
+outline width                          80 + 6 x (partition width + 10)
 outline height                         119.88 + 10 + 30, rounded up to 594 rows = 160.38 um
 =====================================  ====================================================
 
-The rows stop 5 um short of each partition's sides and 2 um above it, so the channels hold no cells and no
+Each partition starts on a whole number of M5 pitches (48 nm), so that its M5 pins stand on the top's tracks
+as on its own; the router found no access to any of them otherwise. The rows stop 5 um short of each
+partition's sides and 2 um above it, so the channels hold no cells and no
 row is too short for its taps. The strip over the partitions and the channel above them, 40 um together, and
 the west end carry the top's cells. The row distributor, tree merger, register port, node output buffer and
-register, and the reset synchronizers are held in the west end; the spine and merge stages are placed
-freely and settle over their taps.
+register, the reset synchronizers and the first spine stage are held in the west end during placement; the
+other spine and merge stages are placed freely and settle over their taps.
+
+The first spine stage takes the merger's and the distributor's outputs, three times as many nets as it drives.
+Placed freely, it settled over its tap, and 2,540 nets had to leave the west end through the 40 um of strip at
+its east edge, where the router counted 2,380 tracks. Held in the west end, it brings that to about 2,200, which
+still leaves the exit nearly full: a placement that adds nets there, such as buffers on the top's input ports,
+can tip the global route into overflow.
+The partitions block M2 to M6 over their whole area, so only the strip carries signals east.
+
+The west end's guide is dropped before the clock tree: clock and repair buffers join no group, and the guide
+pushed them out of its box, which left the west end's registers on leaf wires 80 um long, with 320 ps slews and
+a spread of 330 ps in the tree.
 
 The row stream's pins are on the north edge above the west end, on M5. The other pins are on the west edge
 on M4, from north to south: ``scan_*``, the clocks, ``node_*``, the resets and ``reg_*``.
 
 The power grid has M1 and M2 rails, M5 straps over the top's cells, M7 straps (0.544 um, 10.8 um pitch)
 over the whole block, and an M8 and M9 mesh (1.6 um, 20 um pitch) with the supply pins on M9. The
-partitions' M6 pins join the M7 straps. Signals route on M2 to M7.
+partitions' M6 pins join the M7 straps, with vias at a 0.078 um cut pitch, and M8 joins M9 at 0.114 um.
+Signals route on M2 to M7, clock trunks on M6 and M7.
 
-With the partition at 194.67 um the outline is 8.2:1, not the planned 6:1; the partition's cell area is
-1.6 times the planned 7,500 um2.
+With the partition at its present width the outline is about 8.2:1, not the planned 6:1; the partition's cell
+area is 1.6 times the planned 7,500 um2.
 
 Scan
 ----
@@ -145,31 +189,187 @@ mtb_core    4       clk_core
 corowa_mtb  8       clk_core on chains 0 to 6 (0 to 3 through the partitions), clk_reg on chain 7
 ==========  ======  ==========================================================================
 
-Checks
-------
+Clock trees
+-----------
 
-``scripts/check_floorplan.py`` reads a placed DEF and the level's ``setup.tcl`` and fails unless every
-instance is placed, the partition's utilization is within 4 points of 62%, SLVT cells are at most 28% of
-the cells, no cell lies in a halo, the memories or partitions have their orientation and edge, the channels
-are at most 12 um wide, every pin is on its edge and layer, the routing layers end at M6 (partition) or M7
-(top), the power grid ends on the supply pin layer, and every flop is a scan flop on exactly one complete
-chain of one clock domain.
+Both trees are built of SLVT buffers (BUFx24 at the root, BUFx8 to BUFx24 below), with clock wires estimated
+on M5, whose resistance is 19 ohm/um against the platform's 51. SLVT buffers and the clock pin in the middle of
+the north edge cut the partition's insertion from 285 to 160 ps at SS. Port budgets are taken against the mean arrival at the registers, and the derates of the
+whole insertion reach the port paths without reconvergence credit, so a short tree saves hold buffers at the
+ports and, at the top, makes the input windows possible at all. The tree builder bounds the skew at 30 ps.
+After the tree the SDC is read again with ``::clock_tree_built`` set, so that the port budgets
+follow the tree.
+
+In the partition the four memories take their clock from an early branch (design review DR-10). Their timing
+view asks 50 ps of hold at every corner, more than a scan flop's clock to output at FF, so the tree is built
+for the registers alone, with the memories' clock pins disconnected, and each memory then gets a chain of one
+to three buffers of its own, spread from a net of the tree to its clock pin. Every net of the tree's buffers that
+switches early enough and every chain length is tried, and the branch kept is the one whose lead over the
+registers' mean is nearest 50 ps at FF and, at SS, nearest 50 ps scaled by the ratio of the tree's insertion
+at SS to that at FF; a second round chooses each branch again with the others in place. The second aim keeps
+branches on long wires out: a choice on the FF lead alone led by 50 ps at FF and by 170 to 200 ps at SS, and
+setup into the memories then failed by 50 ps at SS. The net of the clock port is no candidate, since branches
+hung there slowed the root and the whole tree. The branch cells are marked dont_touch, and the partition's views
+leave the branch out, so that their shortest clock path is that of a register.
+
+With the tree at 160 ps the memories lead by 36 to 40 ps at FF and 54 to 59 ps at SS: the tile memories lie
+150 um from the nearest early net, and no branch reaches them 50 ps ahead of a tree this short at FF. No memory
+input misses hold at FF before hold repair, with this lead or with the 7 to 50 ps of earlier runs.
+
+At the top, the partitions' timing views carry their inner insertion (``max_clock_tree_path``), and the tree
+builder feeds their clock pins that much earlier, so that the spine and merge registers at each tap arrive with
+the partition's port registers. The clock stage prints, for each tap and corner, the mean arrival of the tap's
+registers and the partition's register arrival (the pin's arrival plus the view's insertion at the pin's slew);
+the requirement is 30 ps.
+
+Repair and margins
+------------------
+
+=========================  ===========  =============================================================
+Setting                    Value        Reason
+=========================  ===========  =============================================================
+placement setup margin     15 ps        room for the tree and the routes
+tree setup margin          10 ps        room for the routes
+global-route setup margin  5 ps         room for detailed routing
+hold margin                6 ps         flat timing across the hierarchy reads 4 to 6 ps less hold
+area per period            10%          at the default the repair stopped 25 ps short on the adders
+SLVT share                 26%          the target allows 28%; the rest is room for later repairs
+=========================  ===========  =============================================================
+
+Global-route repair runs at high effort, and after the hold repair it repairs setup again by sizes and buffers
+alone and then hold once more, since the hold buffers on the ports' paths take setup slack from them. After each
+setup repair, ``limit_slvt`` in ``flow/common.tcl`` swaps SLVT cells for their LVT twins, those with
+the most setup slack first and in rounds of 500 that are timed again, until SLVT cells are at most 26% of the
+cells; a cell with less than 40 ps of slack keeps its SLVT, and so do the clock trees. The repair on the routed
+layout keeps every cell's threshold voltage. At area per period 10 the placed partition went from -25 ps to
++31 ps and from 16% to 30% SLVT, which the limit brings back.
+
+Routing
+-------
+
+Global routing stops on overflow, so detailed routing never starts on a congested die, and the route stage
+stops before detailed routing if setup on the global routes misses by more than 45 ps (5% of the period).
+After global routing, setup and hold are repaired on the routes' parasitics and the die is routed again. The
+detailed router works on M2 to M6 in the partition and M2 to M7 at the top, and cures antenna violations
+itself; ASAP7's technology LEF has no antenna rules, so ``check_antennas`` has nothing to find. After routing,
+the router repairs setup and hold on extracted parasitics, keeping every cell's threshold voltage, and routes
+again where cells changed, until a round gains nothing.
+
+Final stage and checks
+----------------------
+
+The final stage fills the rows with the plain fillers of the three threshold voltages (no decap, which can
+break spacing to routed wires), connects their supplies, runs the router's rule check on the filled layout and
+writes ``final_checks.txt``, one figure a line:
+
+============================  ============================================================
+Figure                        Meaning
+============================  ============================================================
+router_violations             markers of the router's rule check after fill
+wiring_faults                 opens, dead ends and loops found by tracing the metal
+unrouted_nets                 signal and clock nets of two pins or more without wire
+illegal_macros                memories or partitions that are not fixed, leave the die, are off the manufacturing grid or overlap another
+unconnected_supply_pins       supply pins of any instance on no net
+open_grid_VDD, open_grid_VSS  the power grid check failed for the net
+slvt_percent                  SLVT cells in percent of the cells, fill and taps left out
+============================  ============================================================
+
+It then writes the database, the DEF and the netlist (without fill and taps) before extraction, which drops the
+router's patches, and then the SPEF and ``final.rpt``. ``flow/check.tcl`` reads the final database with each
+mode's SDC in a session of its own and the SPEF, and writes ``checks_MODE.txt``: constraints that match nothing
+(the SDC's warnings), unconstrained endpoints (``check_setup``) and the worst setup and hold slack at SS and FF.
+
+``scripts/check_flow.py`` reads these files and the global-route log of each level and fails on overflow, any
+figure above 0, SLVT over 28%, or a negative slack, unless ``signoff/pending`` lists the item, and on a missing
+or unread file. Its items are named ``flow/LEVEL/ITEM`` and ``flow/LEVEL/MODE/ITEM`` (keys without a colon, so
+sign-off leaves them to the project), and a row may use ``*``. A row under which nothing fails is a failure too.
+
+CI runs ``make flow-ci``, which builds both levels at full size through the final stage, runs the checks and
+then the equivalence of both final netlists. It takes under 20 minutes on 8 threads (see the results), inside
+the 180 minutes of a CI run and the 60 aimed at, so nothing is cut. Detailed routing of the top is the longest
+step; should the flow outgrow the run, the cut is to stop the top after global routing and take its figures
+there, while the partition still routes.
+
+Partition views
+---------------
+
+The partition's views are written from its final database, one corner per session, since with several corners
+loaded the fast view takes the slow corner's clock-to-output. The SDC is read without the port drivers
+(``skip_port_drivers``), which the model would add to every arc, and with the clocks propagated through the
+tree and the derates removed, because the top applies its own. Parasitics come from the final SPEF.
+
+GDS and pictures
+----------------
+
+``scripts/merge_gds.py`` reads the final DEF in KLayout with the platform's layer map and the LEF files that the
+final stage lists in ``final/lef.list``, given by their full paths (relative ones lose the vias), empties every
+cell and reads the kit's cell layouts over them. The memories have no layout and stay empty, as black boxes. At
+the top the partition's cell is filled from ``build/mtb_core/final/mtb_core.gds``, its instances tied to the cells
+of the same names. The level's own pin shapes, on the pin datatype 251, are copied to the drawing datatype 0, so
+that a wire of the level above meets drawn metal wherever it meets the pin; the kit's deck reads datatype 0
+alone.
+
+``doc/mtb_core.png`` and ``doc/corowa_mtb.png`` are generated files: ``make images`` renders them from the final
+DEFs with ``scripts/layout_image.py``, and each carries that command in a PNG text chunk.
+
+Equivalence
+-----------
+
+``make equivalence-LEVEL`` proves the final netlist of the level, as the final stage writes it, against the RTL,
+with the partition as a black box at the top and the memories compared at their pins. The reference has no
+``scan_out`` ports, since only the stitched netlist drives them, the netlist copy has them as inner wires, and
+the scan enable is held low. The settings are in ``tools/README.rst``; the run ends in ``equivalence/pass`` only on a
+proof.
 
 Results
 -------
 
-First placement of both levels from the RTL of the current tree, at SS with derates and ideal clocks:
+Both levels of the current RTL routed at full size, with every check of ``scripts/check_flow.py`` passing and
+both final netlists proved equal to the RTL. Slacks are on extracted parasitics, in ps, with the SDC's derates.
 
-==========  ===========  ======  ========  ===  ===========  =====
-Level       Synthesized  Placed  WNS (ps)  TNS  Utilization  SLVT
-==========  ===========  ======  ========  ===  ===========  =====
-mtb_core    79,002       86,269  +33.5     0    65.3%        21.5%
-corowa_mtb  43,277       54,499  +51.4     0    14.5%        9.5%
-==========  ===========  ======  ========  ===  ===========  =====
+=============================  ======================  ======================
+Figure                         mtb_core                corowa_mtb
+=============================  ======================  ======================
+outline                        195.858 x 119.880 um    1,315.170 x 160.380 um
+cells synthesized              80,099                  43,260
+cells routed                   89,812                  67,613
+standard cell area             12,797 um2              10,010 um2
+SLVT share                     26.2%                   7.4%
+setup at SS, func              +28.1                   +0.03
+hold at FF, func               +6.3                    +6.0
+setup at SS, shift             +5,590                  +218
+TNS                            0                       0
+global-route overflow          0                       0
+router markers after fill      0                       0
+unrouted nets                  0                       0
+clock insertion at SS, FF      160, 104                580, 416
+hold buffers                   753                     6,361
+equivalence to the RTL         proved                  proved
+=============================  ======================  ======================
 
-Cell counts are the synthesized netlist and the placed design without taps. Utilization is the cells' area
-over the free rows, as ``scripts/check_floorplan.py`` measures it. Both levels took 2.5 minutes from
-synthesis to placement on 8 threads.
+Cells routed exclude fill and taps; the top's area excludes the partitions. The hold buffers are those of the
+clock-tree and global-route stages. The top meets setup with nothing to spare.
 
-These figures rest on the memories' typical-only views and, at the top, on the partition's views from its
-placed database, so they are estimates.
+In the partition 205 endpoints missed hold at FF before repair, none of them at a memory pin, and the clock stage
+added 544 hold buffers. The memories lead the registers' mean by 36 to 40 ps at FF and 54 to 59 ps at SS.
+
+At the top the spine and merge registers at each tap and the partition's port registers arrive within 30 ps:
+
+==========  ============  ============
+Partition   SS (ps)       FF (ps)
+==========  ============  ============
+u_core0     +20.1         +19.0
+u_core1     -0.6          +3.3
+u_core2     +6.2          +7.3
+u_core3     +16.1         +13.1
+u_core4     +17.4         +15.3
+u_core5     +19.3         +20.8
+==========  ============  ============
+
+A positive figure is a partition whose registers are later than the tap's. The last ``make flow-ci``, with the
+partition from its floorplan and the top from synthesis, took 18 minutes on 8 threads: the partition 3, its
+views 1, the top 11 (8 of them in detailed routing and the routed repair) and equivalence 3. Synthesis of the
+partition adds a minute from an empty ``build/``.
+
+These figures rest on the memories' typical-only views, timed with a 10% derate, and on the partition's views
+at the top, so they are estimates until sign-off extracts and times both levels flat.

@@ -1,4 +1,5 @@
 source flow/platform.tcl
+source tools/layout_hooks.tcl
 
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)/$level
@@ -23,6 +24,25 @@ proc read_timing_views {corner} {
   foreach lib [concat $cell_libs($corner) $sram_libs $block_libs($corner)] {
     read_liberty $lib
   }
+}
+
+# the slow and fast corners in one session, for repairs that see both
+proc read_corner_views {corners} {
+  global cell_libs sram_libs block_libs
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat $cell_libs($corner) $sram_libs $block_libs($corner)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# one figure a line, for the flow's own checks
+proc write_check {name value} {
+  global checks
+  set file [open $checks a]
+  puts $file "$name $value"
+  close $file
 }
 
 proc save_stage {name} {
@@ -113,11 +133,15 @@ proc report_stage {name} {
     {report_tns}
     {report_wns}
     {report_worst_slack -max}
+    {report_tns -min}
+    {report_worst_slack -min}
+    {report_corner_slacks}
     {report_design_area}
     {report_cell_mix}
     {report_check_types -max_slew -max_capacitance -max_fanout}
     {report_checks -path_delay max -group_path_count 10 -format end}
     {report_checks -path_delay max -fields {slew cap fanout}}
+    {report_checks -path_delay min -group_path_count 10 -format end}
   } {
     tee -quiet -append -file $report $command
   }
@@ -136,4 +160,59 @@ proc report_cell_mix {} {
   set total [expr {$count(L) + $count(R) + $count(SL)}]
   puts [format "cells %d  LVT %d  RVT %d  SLVT %d (%.1f%%)" $total $count(L) $count(R) $count(SL) \
     [expr {100.0 * $count(SL) / max($total, 1)}]]
+}
+
+proc report_corner_slacks {} {
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts [format "corner %s: setup %.2f hold %.2f" $name [sta::worst_slack -max -scene $name] [sta::worst_slack -min -scene $name]]
+  }
+  puts "endpoints failing setup [sta::endpoint_violation_count max], hold [sta::endpoint_violation_count min]"
+}
+
+# whether an instance drives a clock net, as the cells of a tree do
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Swaps SLVT cells for their LVT twins, those with the most setup slack first, until SLVT cells are
+# at most the given share of the cells. Rounds are small and timed again, since swaps on one path
+# add up, and a cell whose slack is under the margin keeps its SLVT, as do the clock trees.
+proc limit_slvt {share margin} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 40} {incr round} {
+    set cells 0
+    set slvt {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] ne "CORE"} continue
+      incr cells
+      if {[string match *_ASAP7_75t_SL [$master getName]] && ![$inst isDoNotTouch] && ![on_clock_net $inst]} {
+        lappend slvt $inst
+      }
+    }
+    set excess [expr {[llength $slvt] - int($share * $cells)}]
+    if {$excess <= 0} break
+    set ranked {}
+    foreach inst $slvt {
+      set outputs [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == output"]
+      set slack [tcl::mathfunc::min {*}[lmap pin $outputs { get_property $pin slack_max }]]
+      if {$slack > $margin} {
+        lappend ranked [list $slack $inst]
+      }
+    }
+    if {![llength $ranked]} break
+    set count [expr {min($excess, 500)}]
+    foreach item [lrange [lsort -real -decreasing -index 0 $ranked] 0 $count-1] {
+      set inst [lindex $item 1]
+      regsub {_SL$} [[$inst getMaster] getName] {_L} twin
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+    }
+  }
+  puts "slvt: [llength $slvt] of $cells cells after $round rounds"
 }

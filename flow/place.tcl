@@ -7,6 +7,14 @@ read_sdc $sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $layout_dont_use
+set_repair_price $area_per_period
+
+# Sign-off wants a buffer at each port that switches. Outputs leave through the inverter behind each
+# flop; in the partition inputs get a buffer here, and the repairs are told to keep it.
+if {$port_buffers} {
+  buffer_ports -inputs
+  keep_port_buffers
+}
 
 # a first placement gives the chain order
 global_placement -density $place_density
@@ -18,6 +26,7 @@ repair_design
 detailed_placement
 
 repair_timing -setup -setup_margin $setup_margin
+limit_slvt $slvt_share $slvt_margin
 detailed_placement
 check_placement
 

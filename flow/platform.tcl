@@ -10,13 +10,13 @@ set cell_lefs [list \
 set sram_masters {fakeram_256x64 fakeram7_64x256 fakeram7_128x64}
 set sram_lefs [lmap master $sram_masters { string cat $platform_dir/lef/$master.lef }]
 
-# liberty by corner; LVT first, since the first file sets the units
+# liberty by corner, the releases that sign-off reads; LVT first, since the first file sets the units
 set corner_names {SS TT FF}
 foreach corner $corner_names {
   set cell_libs($corner) {}
   foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      lappend cell_libs($corner) {*}[glob $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend cell_libs($corner) $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
     }
     lappend cell_libs($corner) {*}[glob $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
   }
@@ -33,3 +33,8 @@ set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*}
 
 set tap_cell TAPCELL_ASAP7_75t_L
 set site asap7sc7p5t
+
+# Fill goes in after routing, so only the plain fillers, which carry the rails alone; cells without
+# logic are kept out of the netlist.
+set fill_cells [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+set physical_cells [concat $fill_cells $tap_cell]

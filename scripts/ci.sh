@@ -11,6 +11,7 @@ steps=(
   all
   early-mtb_core
   early-corowa_mtb
+  flow-ci
 )
 
 mkdir -p build/ci

@@ -20,9 +20,12 @@ initialize_floorplan -die_area [list 0 0 $width $height] -site $site \
   -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
+# Each partition starts on a whole number of M5 pitches, so that its pins on M5 stand on the top's
+# tracks as on its own; the channels grow by a few nanometres for it.
+set pitch [um [[[ord::get_db_tech] findLayer M5] getPitch]]
 set x $west_end
 foreach core $cores {
-  place_block $core $x 0 R0
+  place_block $core [expr {ceil($x / $pitch - 1e-6) * $pitch}] 0 R0
   set x [expr {$x + $core_width + $channel}]
 }
 
@@ -66,8 +69,11 @@ foreach group $groups {
 }
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
-# The units that face the ports are held in the west end. The spine and merge stages are left free:
-# boxes over each tap left the placer too little room elsewhere and cells moved hundreds of microns.
+# The units that face the ports are held in the west end, and with them the first spine stage, whose
+# inputs from the merger and the distributor are three times its outputs: placed freely it settled
+# over its tap, and the nets out of the west end overflowed the strip at its east edge. The other
+# spine and merge stages are left free, since boxes over each tap left the placer too little room
+# elsewhere and cells moved hundreds of microns.
 set west_units {u_distributor. u_merger. u_reg_port. u_arbiter.u_output_buffer. u_arbiter.node_
-  u_arbiter.head_ u_core_reset u_reg_reset}
+  u_arbiter.head_ u_core_reset u_reg_reset g_spine[0].}
 puts "west end: [guide west_end [list 0 0 $west_end $height] $west_units] cells"

@@ -9,9 +9,10 @@ foreach corner $corner_names {
   lappend block_libs($corner) $partition_views/mtb_core_$corner.lib
 }
 
-# routing: M1 stays inside the cells, M8 and M9 carry power
+# Routing: M1 stays inside the cells, M8 and M9 carry power. The clock trunks run on M6 and M7,
+# whose resistance is lowest, since M7 alone crosses the partitions.
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
 
 # outline
 set west_end 80.0
@@ -24,7 +25,37 @@ set place_density 0.60
 # placement repair aims this far past the clock, for the tree and the routes (ps)
 set setup_margin 15
 
+# No buffers are added at the ports. The nets out of the west end fill the strip's tracks at its
+# east edge, and the input buffers tipped the global route into overflow; told to keep the ports'
+# buffers, the repairs also left the inverters at the node outputs at their synthesized size.
+set port_buffers 0
+
+# repairs may spend 10% of area on 1% of the period, as in the partition; the strip has room
+set area_per_period 10
+
+# SLVT cells may be 28% of the cells; repairs hold them to 26%, giving back those with 40 ps of slack
+set slvt_share 0.26
+set slvt_margin 40
+
 # scan: chains 0 to 3 run through the partitions in the netlist and end on the top's own flops
 set scan_enable scan_en
 set scan_domains {clk_core {0 1 2 3 4 5 6} clk_reg {7}}
 set scan_edge west
+
+# The west end's guide holds its units during placement only; the tree and the repairs need its room.
+set released_guides {west_end}
+
+# Clock tree of SLVT buffers, as in the partition: the registers wait for the partitions' insertion
+# on top of the trunk to the far end, and the derates on that reach the port paths in full.
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set clock_max_skew 30
+
+# repair after the tree; hold keeps the same margin as the partition (ps)
+set cts_setup_margin 10
+set hold_margin 6
+
+# routing: repair on the global routes aims past the clock, and detailed routing starts only if the
+# global routes miss it by less than the floor (ps)
+set groute_setup_margin 5
+set route_slack_floor 45

@@ -19,10 +19,11 @@ lassign [master_size $constants] constants_width constants_height
 # west edge, u_pending and u_rc in one on the east edge, pin faces towards the middle.
 set height [expr {2 * round($outline_height / $row_height / 2) * $row_height}]
 set west_column [union_area [list \
-  [list 0 0 [expr {$tile_width + $halo_x}] [expr {2 * $tile_height + $halo_y}]]]]
+  [list 0 0 [expr {$tile_width + $halo_x}] [expr {2 * $tile_height + $memory_gap + $halo_y}]]]]
 set east_column [union_area [list \
   [list 0 0 [expr {$pending_width + $halo_x}] [expr {$pending_height + $halo_y}]] \
-  [list 0 $pending_height [expr {$constants_width + $halo_x}] [expr {$pending_height + $constants_height + $halo_y}]]]]
+  [list 0 $pending_height [expr {$constants_width + $halo_x}] \
+    [expr {$pending_height + $memory_gap + $constants_height + $halo_y}]]]]
 set cell_area [standard_cell_area]
 
 # The rows stop a little short of the outline, or their rails and the straps would become supply
@@ -39,11 +40,13 @@ initialize_floorplan -die_area [list 0 0 $width $height] -site $site \
   -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# memories flush with the outline
+# Memories flush with the outline. Stacked ones keep a gap of whole M4 tracks, since pins at the
+# edge of one face the obstruction of the other closer than the M4 spacing, which the router can't
+# mend, and pins off the tracks can't be reached.
 place_block [lindex $tiles 0] 0 0 MY
-place_block [lindex $tiles 1] 0 $tile_height MY
+place_block [lindex $tiles 1] 0 [expr {$tile_height + $memory_gap}] MY
 place_block $pending [expr {$width - $pending_width}] 0 R0
-place_block $constants [expr {$width - $constants_width}] $pending_height R0
+place_block $constants [expr {$width - $constants_width}] [expr {$pending_height + $memory_gap}] R0
 
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance 25 \
   -halo_width_x $halo_x -halo_width_y $halo_y
@@ -86,8 +89,10 @@ set members [guide issue_select $issue_box [list $issue_prefix]]
 puts [format "issue select: %d cells, %.0f um2 and %.0f um2 for the late change in %.1f um square" \
   $members $issue_area $late_area $side]
 
-# pins on the north edge, each interface on its own stretch in order from west to east
-set interfaces {in_* cfg_* credit_* stat_* node_* scan_* {clk_core rst_core_sync}}
+# Pins on the north edge, each interface on its own stretch in order from west to east. The clock
+# enters near the middle, so that the tree reaches the memories at both edges early enough for
+# their lead.
+set interfaces {in_* cfg_* credit_* {clk_core rst_core_sync} stat_* node_* scan_*}
 set groups [lmap pattern $interfaces { lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }] }]
 set pin_count [llength [concat {*}$groups]]
 set share [expr {($width - 20.0 - 3.0 * [llength $groups]) / $pin_count}]

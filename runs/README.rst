@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is a run that decided something, in order. Figures are from the last stage reached: WNS and TNS of
+setup at SS, the worst hold at FF, the global route's overflow, the router's markers, and the cell area of the
+level without its memories or partitions, in um2. Each record holds the cause and the fix.
+
+======================================  ===================================  ==============  ========  ========  =======  ============  ===  ==========
+Run                                     Record                               Stage           WNS (ps)  TNS (ps)  Hold FF  Overflow      DRC  Area (um2)
+======================================  ===================================  ==============  ========  ========  =======  ============  ===  ==========
+mtb_core, memories abutting             ``mtb_core-memory-gap.rst``          route           +27.4     0         +4.1     0             2    -
+mtb_core, 0.54 um gap                   ``mtb_core-memory-gap.rst``          route, stopped  -         -         -        0             -    -
+mtb_core, tree aimed at FF only         ``mtb_core-memory-branch.rst``       cts             -0.1      -         +6.1     -             -    -
+mtb_core, default area price            ``mtb_core-vt-mix.rst``              cts             -47.2     -5,348    +2.4     -             -    12,551
+mtb_core, area price 10                 ``mtb_core-vt-mix.rst``              final           +17.2     0         +7.3     0             0    12,876
+mtb_core, SLVT limit                    ``mtb_core-vt-mix.rst``              final           +34.2     0         +8.2     0             0    13,137
+corowa_mtb, first tree                  ``corowa_mtb-clock-tree.rst``        cts             -81.0     -         -114.2   -             -    -
+corowa_mtb, first spine stage free      ``corowa_mtb-west-end.rst``          groute          -         -         -        1,004 gcells  -    -
+corowa_mtb, LVT tree                    ``corowa_mtb-clock-tree.rst``        groute          -83.2     -18,899   -50.3    0             -    -
+corowa_mtb, SLVT tree                   ``corowa_mtb-partition-tracks.rst``  route, stopped  -14.6     -         -5.5     0             -    -
+mtb_core, first whole sign-off          ``mtb_core-signoff-1.rst``           sign-off        +35.4     -         +8.1     -             0    -
+mtb_core, SLVT tree, pin in the middle  ``mtb_core-memory-branch.rst``       final           +24.1     0         +6.1     0             0    12,818
+corowa_mtb, branch in the views         ``corowa_mtb-clock-tree.rst``        final           +4.8      0         +6.0     0             0    -
+corowa_mtb, branch out of the views     ``corowa_mtb-clock-tree.rst``        final           +12.1     0         +6.2     0             0    9,887
+mtb_core, input buffers kept            ``mtb_core-port-buffers.rst``        final           +28.1     0         +6.3     0             0    12,797
+corowa_mtb, input buffers kept          ``mtb_core-port-buffers.rst``        route, stopped  -74.7     -         +5.3     0             -    -
+corowa_mtb, input buffers               ``corowa_mtb-west-end.rst``          groute          -         -         -        overflow      -    -
+corowa_mtb, no port buffers             ``mtb_core-port-buffers.rst``        final           +0.03     0         +6.0     0             0    10,010
+======================================  ===================================  ==============  ========  ========  =======  ============  ===  ==========
+
+A dash is a figure that the run did not reach or that was not kept.

@@ -11,3 +11,12 @@ EQUIVALENCE = eqcheck
 
 # sign-off
 SIGNOFF = signoff run
+
+# four-state simulation: poppy compiles and runs a file list (-f) in one call, and exits non-zero on $error
+# or a failed assertion
+SIMULATOR = poppy sim
+SIMULATOR_TOP = --top
+SIMULATOR_SEED = --seed
+SIMULATOR_THREADS = --threads
+# gate-level runs take the kit's cell models with their specify blocks off
+SIMULATOR_GATES = -nospecify

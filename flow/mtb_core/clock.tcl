@@ -77,7 +77,7 @@ proc build_branch {memory net count} {
       [expr {round($source_y + $k * ($pin_y - $source_y) / $count)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $feed
-    set feed [odb::dbNet_create $block ${name}_clock_$k]
+    set feed [odb::dbNet_create $block ${name}_clock_net_$k]
     $feed setSigType CLOCK
     [$buffer findITerm Y] connect $feed
   }

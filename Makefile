@@ -20,12 +20,13 @@ STAMP = python3 scripts/stamp.py
 
 export BUILD_DIR THREADS
 
-.PHONY: all check-floorplan early flow-ci images FORCE abstract-mtb_core \
-  $(foreach level,$(LEVELS),synth-$(level) $(foreach stage,$(STAGES) gds check equivalence early,$(stage)-$(level)))
+.PHONY: all check-floorplan early flow-ci images signoff FORCE abstract-mtb_core \
+  $(foreach level,$(LEVELS),synth-$(level) $(foreach stage,$(STAGES) gds check equivalence early signoff,$(stage)-$(level)))
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-all: place-mtb_core place-corowa_mtb check-floorplan
+# every result: both levels through GDS, the partition's views, the layout checks and the floorplan check
+all: gds-mtb_core gds-corowa_mtb abstract-mtb_core check-mtb_core check-corowa_mtb check-floorplan
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD_DIR)/$(level)/synth/$(level).v))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(level): $(BUILD_DIR)/$(level)/$(stage).odb)))
@@ -156,4 +157,15 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD_DIR)/%/place.odb
 
 early-corowa_mtb: abstract-mtb_core
 
+# the whole sign-off, one level at a time, the partition first
+signoff: signoff-mtb_core signoff-corowa_mtb
+
+signoff-mtb_core: gds-mtb_core
+	$(SIGNOFF) signoff/mtb_core.toml -j 4
+
+signoff-corowa_mtb: gds-corowa_mtb abstract-mtb_core
+	$(SIGNOFF) signoff/corowa_mtb.toml -j 4
+
 include tests/tests.mk
+include tests/reset/reset.mk
+include tests/scan/scan.mk

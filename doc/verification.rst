@@ -148,6 +148,144 @@ Not checked: ``STATUS`` W1C in the cycle in which an error is raised, which a ``
 on; a start at n = S + 14, whose tree is far too long to simulate; the revised issue rule, which has a bench of its
 own.
 
+Scan chains
+-----------
+
+The layout swaps every flop for the SDFH scan flop of the same size after the floorplan and stitches the chains
+by location after the first global placement. The SDFH has only the QN output, so every flop inverts the data
+that it shifts, and the repairs after placement add buffers and inverters on the links. ``make scan-mtb_core``
+and ``make scan-corowa_mtb`` check the chains of each level's final netlist. At the top, the partition's final
+netlist is simulated in all six places, about 600,000 cells.
+
+==========  =======  ========  ===================================================  ======  ============
+Level       Chains   Clock     Path                                                 Flops   Output
+==========  =======  ========  ===================================================  ======  ============
+mtb_core    0, 1, 2  clk_core  ``scan_in[k]`` to ``scan_out[k]``                    2,821   inverted
+mtb_core    3        clk_core  ``scan_in[3]`` to ``scan_out[3]``                    2,820   not inverted
+corowa_mtb  0, 1, 2  clk_core  ``u_core0`` to ``u_core5``, then 1,791 of the top's  18,717  inverted
+corowa_mtb  3        clk_core  ``u_core0`` to ``u_core5``, then 1,791 of the top's  18,711  inverted
+corowa_mtb  4, 5     clk_core  the top's own flops                                  1,791   inverted
+corowa_mtb  6        clk_core  the top's own flops                                  1,790   not inverted
+corowa_mtb  7        clk_reg   the top's own flops                                  81      inverted
+==========  =======  ========  ===================================================  ======  ============
+
+The output column tells whether ``scan_out`` gives the complement of the bit shifted in, from the number of
+flops and inverters on the path. The eight reset synchronizer flops of the top have an asynchronous reset and
+are not in scan, and neither are the memories.
+
+``tests/scan/scan_chains.py`` traces each chain from its ``scan_out`` port through QN, SI, buffers and
+inverters to its ``scan_in`` port, and at the top through the partitions by the partition's own trace. The
+trace must find every flop of the placement log's line for the chain (``scan chain N (clock): M flops``), and
+at the top chains 0 to 3 must also pass six partitions, each with the count of the partition's chain of the
+same number. Every flop on a chain must take SE from ``scan_en`` and CLK from the chain's clock through
+buffers alone, and every scan flop must be on a chain. The script writes the testbench's chain table, a wrapper
+that holds the resets inactive and ties the other inputs low, and modules that map the LVT and SLVT cells onto
+the kit's RVT models into ``build/scan/LEVEL``.
+
+``tests/scan/scan_tb.sv`` runs on the kit's cell models in four states from an unknown start, with
+``scan_en`` high and only the clock of the chains under test toggling. For each clock it first shifts zeros
+through every chain, which leaves the chain's polarity at its output, and then a single one, whose arrival
+gives the measured length. It then shifts random bits, twice the longest chain's length (the seed is
+``SCAN_SEED``), and compares every output bit with the bit sent one chain length earlier, inverted where the
+chain inverts. The chains of the other clock must hold their outputs meanwhile. A chain passes when the trace
+passes, the measured length and polarity equal the expected ones, and every compared bit is right. The target
+prints one line a chain and exits non-zero on any fault.
+
+``SCAN_BREAK=CHAIN:FLOP`` runs the check on a copy of the level's netlist in ``build/scan/LEVEL_break``, in
+which the SI of that flop, counted from the scan output, takes the QN of the flop two places nearer the input.
+The check then fails on that chain, both in the trace and in the shift, with the length one short; this was
+seen at both levels (``SCAN_BREAK=2:100`` on the partition, ``SCAN_BREAK=0:40`` at the top).
+
+With ``SCAN_THREADS`` = 3, ``make scan-mtb_core`` took 16 to 21 s and 0.7 GB, and ``make scan-corowa_mtb``
+took 60 to 113 s and 2.0 to 2.2 GB, on the final netlists of the layout of commit 0466897.
+
+Not checked: capture with ``scan_en`` low, and any timing, since the cells run with zero delays and shift
+timing is a case of the timer's shift mode. The expected polarity comes from the netlist alone, so an added
+inverter on a link would not be found.
+
+Reset simulation
+----------------
+
+A short four-state simulation shows that no control output is unknown after reset, at both levels. The benches
+``corowa_mtb_reset_tb`` and ``mtb_core_reset_tb`` in ``tests/reset`` are separate from the sign-off testbench.
+Every register, memory word and net starts unknown. The inputs are held at idle values throughout: no row beat,
+job or register request, ``node_ready`` high, ``scan_en`` and ``scan_in`` 0, and at the partition the settings of
+the reset value of ``TREE`` (S = 1, L = 8). The clocks run at 0.909 ns and 4.0 ns, with the register clock at a
+phase drawn from the seed. After six core cycles from the unknown start, the resets are asserted for the minimum
+length and released:
+
+==========  ==================================================  ========================  ========================
+Level       Reset                                               Watch opens               Watch ends
+==========  ==================================================  ========================  ========================
+corowa_mtb  ``rst_core_n`` and ``rst_reg_n`` together, 16 ns,   10th ``clk_core`` and     400 ``clk_core`` cycles
+            asserted off the clock edges                        2nd ``clk_reg`` edge of   after the core domain
+                                                                the reset                 is out of reset, then
+                                                                                          six register reads
+mtb_core    ``rst_core_sync`` high for 16 cycles, as long as    2nd edge of the reset     400 cycles after the
+            the shortest ``rst_core_n``                                                   release
+==========  ==================================================  ========================  ========================
+
+The watch therefore covers the end of the reset as well as the time after it. Outputs are sampled at the falling
+edges of their clock. A control output is one that a neighbour acts on in every cycle: a valid or ready flag, a
+credit pulse, a status bit or the register handshake. It must be known in every sample. A data output is read
+only while its qualifier is high, and comes from registers that are not reset, so it is judged only then:
+
+==========  ================================================  =====================================  ============
+Level       Control outputs, every sample                     Data outputs, while qualified          Not judged
+==========  ================================================  =====================================  ============
+corowa_mtb  ``row_ready``, ``node_valid``, ``reg_ack``        ``node_data``, ``node_level`` and      ``scan_out``
+                                                              ``node_index`` while ``node_valid``;
+                                                              ``reg_rdata`` while ``reg_ack``
+mtb_core    ``credit_tile``, ``credit_job``, ``node_valid``,  ``node_data``, ``node_level`` and      ``scan_out``
+            ``stat_idle``, ``stat_perm_done``                 ``node_index`` while ``node_valid``
+==========  ================================================  =====================================  ============
+
+The top's status and error bits are seen only through the register port. After its idle window the top's bench
+therefore reads ``ID``, ``TREE``, ``STATUS``, ``PERMS``, ``NODES`` and ``CYCLES``, and each read must be
+acknowledged within 400 ``clk_reg`` cycles and return the register's reset value with no unknown bit.
+``scan_out`` shows the last flop of each chain in function mode. That flop may hold data that is never reset,
+so the port is printed but not judged.
+
+The partition's final netlist (``build/mtb_core/final/mtb_core.v``) runs in the same bench, with the kit's cell
+models and their timing blocks off. The platform models only the RVT cells, so the make fragment writes copies
+renamed to the LVT and SLVT cells into ``build/reset/cells``, which share the RVT cells' logic.
+
+The runs are::
+
+    make -f Makefile -f tests/reset/reset.mk reset-rtl
+    make -f Makefile -f tests/reset/reset.mk reset-netlist-mtb_core
+
+Each run prints one verdict line, such as ``reset mtb_core netlist: PASS``, or ``FAIL`` with the outputs that were
+unknown, and the target exits non-zero. A run passes only when the simulator exits with 0 and the bench prints
+its closing pass line, so an assertion of the RTL, a time-out (``RESET_TIMEOUT``, 900 s) or a missing netlist or
+cell model fails it. Each run takes two simulator threads (``RESET_THREADS``), which ``CPUS`` pins.
+``RESET_SEED`` sets the seed (1 by default), and ``RESET_PLUSARGS`` passes plusargs to the bench.
+
+The figures below come from the runs on the RTL of commit 0466897 and on the final netlist that the layout made
+from that RTL.
+
+=========================================  ====================================================  =========
+Run                                        Result                                                Wall time
+=========================================  ====================================================  =========
+``reset-rtl``, corowa_mtb, seed 1          PASS, 580 ``clk_core`` and 133 ``clk_reg`` samples    under 1 s
+``reset-rtl``, mtb_core, seed 1            PASS, 416 samples                                     under 1 s
+``reset-netlist-mtb_core``, seed 1         PASS, 416 samples                                     8 s
+``reset-rtl``, seeds 2 to 8                PASS at both levels
+=========================================  ====================================================  =========
+
+The check was seen to fail on bad inputs. ``RESET_FAULT=1`` replaces ``rtl/node_out.sv`` with a copy in
+``build/reset/fault`` whose entry count is not reset. ``reset-rtl`` then fails at both levels: at the partition
+``node_valid`` and ``stat_idle`` are unknown from the release on, and at the top ``node_valid`` is unknown and
+``STATUS`` reads ``0000000X``. ``RESET_PLUSARGS=+skip_reset`` leaves the resets inactive and fails all three runs.
+
+Four-state RTL simulation is optimistic where an unknown value selects an ``if`` or ``case`` branch. Without any
+reset, ``reg_ack`` became known in the RTL through the default branch of the register port's state machine. The
+netlist run has no such optimism, but only the partition's netlist is simulated; the top's netlist is not. Each
+reset alone is not run here. Resets shorter than the minimum were run by hand with ``+reset_core_ns``,
+``+reset_reg_ns`` and ``+reset_cycles``: the control outputs stay known, but the row tile's assertion
+``no_rows_beyond_slots`` fails after a partition reset of one cycle (not after two) and, at the top, in
+``u_core4`` and ``u_core5`` after 2 ns of ``rst_core_n``.
+
 Running
 -------
 

@@ -6,12 +6,16 @@ cd "$(dirname "$0")/.."
 steps=(
   model-check
   unit
+  reset-rtl
   function-mtb_core
   function-corowa_mtb
   all
   early-mtb_core
   early-corowa_mtb
   flow-ci
+  reset-netlist-mtb_core
+  scan-mtb_core
+  scan-corowa_mtb
 )
 
 mkdir -p build/ci

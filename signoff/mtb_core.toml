@@ -32,6 +32,13 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
 
+# Synthesis moves registers of the lanes' carry-save stages and of the external layer's outputs across
+# their logic. make equivalence-mtb_core proves the final netlist equal to the RTL at every output and
+# memory pin, scan_en held low.
+[[retimed]]
+registers = ["u_engine.g_lane*.u_lane.*", "u_engine.g_internal_two_cycles.u_linear.u_external.*"]
+reason = "retimed by synthesis; the final netlist is proved sequentially equal to the RTL by make equivalence-mtb_core"
+
 # partition budgets: registered on both sides, spine registers at the tap
 [[timing.port]]
 name = ["*"]

@@ -169,3 +169,4 @@ signoff-corowa_mtb: gds-corowa_mtb abstract-mtb_core
 include tests/tests.mk
 include tests/reset/reset.mk
 include tests/scan/scan.mk
+include flow/flat.mk

@@ -44,8 +44,12 @@ DR-9   moderate  A synchronous reset on every flop costs     Only control and va
                  about 7,700 cells at the top and over                                                   four-state reset simulation
                  2,000 per core.
 DR-10  minor     The SRAMs' 50 ps hold against a scan        SRAM clock pins on an early branch, about   partition hold report at FF after the
-                 flop's 42 ps clock-to-output: about 485     50 ps ahead of the registers.               clock tree (not run yet)
-                 inputs per core miss hold.
+                 flop's 42 ps clock-to-output: about 485     50 ps ahead of the registers.               clock tree (layout of commit aedd867):
+                 inputs per core miss hold.                                                              memory clocks lead the registers by 36
+                                                                                                         to 40 ps at FF and 54 to 59 ps at SS;
+                                                                                                         205 endpoints under 0 before repair,
+                                                                                                         none at a memory pin; 544 hold buffers
+                                                                                                         at the tree, 187 more at global route
 =====  ========  ==========================================  ==========================================  ===========================================
 
 Second review

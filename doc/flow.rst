@@ -54,6 +54,10 @@ Command                            Effect
 ``make images``                    ``doc/mtb_core.png`` and ``doc/corowa_mtb.png`` from the final DEFs
 ``make check-floorplan``           ``scripts/check_floorplan.py`` on both placed DEFs
 ``make early-mtb_core``            ``signoff run signoff/mtb_core.toml --early`` on the placed DEF
+``make flat-timing``               flat timing of the top in both modes at SS and FF, ``build/flat/flat_MODE_CORNER.*``
+``make clock-report``              clock insertion and skew of each level and flat at SS and FF, ``build/flat/clock_*``
+``make floorplan-figures``         utilization, gaps and SLVT share of both final DEFs, ``build/flat/floorplan.txt``
+``make check-flat``                all three, then ``scripts/check_flat.py``
 =================================  =====================================================================================
 
 ``BUILD_DIR`` (default ``build``) and ``THREADS`` (default 8, passed to every tool) may be set on the command
@@ -87,6 +91,12 @@ File                                      Contents
 ``scripts/merge_gds.py``                  the GDS merge in KLayout
 ``scripts/layout_image.py``               the layout pictures in ``doc/``
 ``scripts/stamp.py``                      the content stamps of the stages
+``flow/flat.mk``                          the targets of flat timing, clock reports and floorplan figures
+``flow/flat_design.tcl``                  reading a level, or the flat design, from the final netlists and SPEF
+``flow/flat.tcl``                         flat timing, one mode and one corner a session
+``flow/clock_report.tcl``                 clock insertion, skew, taps and memories, one level and corner a session
+``scripts/floorplan_figures.py``          utilization, gaps between blocks and SLVT share from the final DEFs
+``scripts/check_flat.py``                 the check of the flat figures against the bounds and ``signoff/pending``
 ========================================  ===========================================================================
 
 Partition floorplan
@@ -320,6 +330,159 @@ with the partition as a black box at the top and the memories compared at their 
 ``scan_out`` ports, since only the stitched netlist drives them, the netlist copy has them as inner wires, and
 the scan enable is held low. The settings are in ``tools/README.rst``; the run ends in ``equivalence/pass`` only on a
 proof.
+
+Flat timing
+-----------
+
+Sign-off times the top with the partition as its Liberty view. ``flow/flat.tcl`` times it with the six
+partitions as netlists instead. It reads both final netlists, links ``corowa_mtb`` with its hierarchy from
+Liberty alone, and reads the top's SPEF and then the partition's SPEF once for each of ``u_core0`` to
+``u_core5`` (``read_spef -path``), so that a net through a partition's pin carries the wiring of both levels.
+The SDC of the mode is read after the parasitics, so the mean clock arrival that sets the port budgets is that
+of the extracted tree. Each session takes one mode and one corner (``MODE``, ``CORNER``), about 1.5 minutes
+and 3 GB on 3 threads.
+
+A session writes ``build/flat/flat_MODE_CORNER.txt`` and, in ``flat_MODE_CORNER.rpt``, the worst paths and
+then those through the partitions' pins. Paths are counted in four classes, and a path may be in two:
+
+=========  ========================================================
+Class      Paths
+=========  ========================================================
+ports      that start or end at a port of the top
+boundary   through any pin of a partition
+partition  that start and end in the same partition
+top        between registers of the top
+=========  ========================================================
+
+For setup and for hold the file gives the worst slack (``setup_wns``, positive where met), the TNS and the
+failing endpoints over all paths, and the worst slack and failing endpoints of each class
+(``boundary_hold_wns``, ``boundary_hold_violations``). ``unannotated_nets`` counts the nets that drive a load
+and miss some or all of their parasitics, ``unmatched_constraints`` the SDC's names that match nothing.
+
+Results of ``make check-flat`` on the final layouts of commit 0466897's flow, worst slack in ps, beside the
+level's own check (the top with the partition's view, and the partition alone):
+
+=========================  ===========  ===========  ===========  ===========
+Figure                     func SS      func FF      shift SS     shift FF
+=========================  ===========  ===========  ===========  ===========
+setup, all paths           -29.00       +188.25      +218.14      +552.66
+setup, ports               -29.00       +188.25      +912.22      +907.53
+setup, boundary            -7.17        +266.97      +5,562.52    +5,721.97
+setup, partition           +28.10       +327.09      +9,119.10    +9,418.09
+setup, top                 +38.32       +397.49      +218.14      +552.66
+setup TNS, failing ends    -153.95, 8   0            0            0
+hold, all paths            +20.04       +6.04        +20.04       +6.04
+hold, boundary             +92.70       +36.34       +92.70       +36.34
+hold, partition            +20.04       +6.31        +20.04       +6.31
+top with the view, setup   +0.03        +216.59      +218.14      +552.66
+top with the view, hold    +24.40       +6.04        +24.40       +6.04
+partition alone, hold      +20.04       +6.31        +20.04       +6.31
+=========================  ===========  ===========  ===========  ===========
+
+Hold inside a partition reads the same flat as alone, to the hundredth of a ps, at both corners; the 4 to
+6 ps that the hold margin was set for did not appear on these layouts.
+
+Two setup misses at SS in the functional mode are seen flat only. The scan connection from ``u_core1``'s
+``scan_out[3]`` to ``u_core2``'s ``scan_in[3]``, timed at 909 ps since the scan input of a flop is timed in
+the functional mode too, meets by 0.03 ps with the partition's view and misses by 7.17 ps flat (endpoint
+``u_core2/u_compress_unit.entry_tag[31][1]``, input SI). Seven ``node_data`` outputs miss by up to 29.00 ps
+flat, with the same arrival as at the top alone (999.46 ps at ``node_data[181]``): the port budgets are taken
+against the register nearest the mean arrival, and flat that register lies inside a partition, with less
+clock path in common with the output registers. The same outputs read -22.82 ps at the top alone when the SDC
+is read before the SPEF, so their slack rests on which register is taken as the reference.
+
+Four nets read without parasitics on their top part: ``u_core5``'s ``scan_out[0]`` to ``scan_out[3]`` to their
+buffers at the top. The top's SPEF names them ``scan_out[0]`` to ``scan_out[3]``, which in its netlist are the
+nets of the output ports (the netlist calls the inner nets ``net_scan_out_0_`` and so on), so their wiring is
+added to the port nets instead.
+
+Clock report
+------------
+
+``flow/clock_report.tcl`` reads one level and one corner a session (``LEVEL`` is ``mtb_core``,
+``corowa_mtb`` with the partition's view, or ``flat``), in the functional mode and with the derates removed,
+so that the arrivals are those of the tree, as in the partition's views. For each clock it gives the
+insertion over the register clock pins, memories, clock gates and partition views left out, as its minimum,
+maximum and mean, and the skew as the maximum less the minimum, in ``build/flat/clock_LEVEL_CORNER.txt``.
+The report adds ``report_clock_skew`` and ``report_clock_latency``.
+
+For each partition, the registers at either end of every timed path through its pins (clock and scan pins
+left out) are taken on both sides: the top's spine and merge registers that talk to it, and its own port
+registers. ``u_coreN_tap_offset`` is the mean of the partition's side less that of the top's side, and
+``u_coreN_tap_skew`` the largest difference between a register on one side and one on the other, which the
+specification bounds at 30 ps. Flat, ``u_coreN_tap_path_skew`` is the largest difference on one path. At the
+top alone the partition's side is its clock pin's arrival plus the view's shortest and longest inner tree
+paths, which span the whole partition, so that figure is only a bound. The memories' lead is the mean of their
+partition's registers less the arrival at their clock pin.
+
+====================  ===========================  =====================  ===========================
+Clock insertion (ps)  mtb_core SS / FF             corowa_mtb SS / FF     flat SS / FF
+====================  ===========================  =====================  ===========================
+clk_core registers    11,283                       12,540                 80,238
+clk_core min          161.8 / 104.9                550.5 / 393.4          537.7 / 384.9
+clk_core max          174.7 / 117.9                589.9 / 435.9          589.9 / 435.9
+clk_core mean         168.7 / 112.4                559.6 / 404.9          563.5 / 407.8
+clk_core skew         12.8 / 13.0                  39.4 / 42.5            52.2 / 51.0
+clk_reg mean, skew    (none)                       82.7, 1.3 / 57.1, 1.5  82.7, 1.3 / 57.1, 1.5
+memory lead           55.3 to 63.4 / 36.1 to 43.6                         55.2 to 63.4 / 36.1 to 43.6
+====================  ===========================  =====================  ===========================
+
+The memories lead by the same amount flat as alone in every partition.
+
+==========  ======================  ======================  ======================
+Partition   offset SS / FF (ps)     tap skew SS / FF        on a path SS / FF
+==========  ======================  ======================  ======================
+u_core0     -4.0 / -0.7             24.9 / 27.8             21.3 / 23.6
+u_core1     -28.1 / -21.3           48.7 / 47.4             44.6 / 41.6
+u_core2     -8.6 / -5.2             30.1 / 30.7             27.7 / 27.7
+u_core3     +4.3 / +1.6             19.2 / 20.6             16.2 / 17.2
+u_core4     +3.5 / +2.2             18.0 / 22.7             13.0 / 16.3
+u_core5     +13.4 / +16.3           24.8 / 30.0             23.6 / 28.3
+==========  ======================  ======================  ======================
+
+Flat, the 30 ps of the specification are missed at ``u_core1`` and by under 1 ps at ``u_core2``. A
+partition's own port registers lie within 6.3 ps of one another, while the top's registers at a tap spread
+over 25 to 38 ps. ``u_core1``'s registers come 28 ps ahead of its tap at SS, where the clock stage had found
+that tap balanced (-0.6 ps) on placement parasitics. The top alone on its extracted SPEF gives every offset
+within 5 ps of the flat one, so it is the routed tree, not the partition's view, that moved them.
+
+Floorplan figures
+-----------------
+
+``scripts/floorplan_figures.py`` reads the placement of both final DEFs with the LEF files of
+``final/lef.list`` (the partition's abstract from the same build folder) and writes
+``build/flat/floorplan.txt``. Standard cells are counted as the flow counts them, without tie cells, fill and
+taps. The utilization is their area over the box of the rows less the memories or partitions inside it; the
+row utilization is their area over the rows less the taps, as the floorplan check takes it. The gaps are
+those between two blocks that face each other with no block between them, and at the top also from the last
+partition to the outline.
+
+=============================  ======================  ======================
+Figure                         mtb_core                corowa_mtb
+=============================  ======================  ======================
+standard cells                 89,812                  67,613
+standard cell area             12,733.6 um2            9,824.4 um2
+core box less blocks           19,954.5 um2            69,195.6 um2
+utilization                    63.8%                   14.2%
+row utilization                67.1%                   16.6%
+gaps between blocks            0.576 um (stacked       9.966 to 10.014 um
+                               memories), 145.9 to     (channels, and after
+                               162.4 um (columns)      u_core5 to the outline)
+SLVT share                     26.2%                   7.4%
+=============================  ======================  ======================
+
+The SLVT shares agree with ``final_checks.txt``. Over the whole block, six partitions and the top, 24.1% of
+606,485 cells are SLVT. The top's utilization counts the channels, halos and strip over the partitions, where
+no rows stand.
+
+Check
+-----
+
+``scripts/check_flat.py`` reads these files and fails on a negative worst slack of any class, on a net
+without parasitics, on an unmatched constraint, on a flat tap skew over 30 ps, and on a missing or unread
+figure, unless ``signoff/pending`` lists the item. Its items are named ``flat/MODE/CORNER/FIGURE``,
+``flat/clock/LEVEL/CORNER/FIGURE`` and ``flat/floorplan/FIGURE``, and a row may use ``*``. A row under which
+nothing fails is a failure too.
 
 Results
 -------

@@ -86,12 +86,26 @@ previous_place = floorplan.odb
 previous_cts = place.odb
 previous_groute = cts.odb
 previous_route = groute.odb
-previous_final = route.odb
+previous_final = $(if $(filter corowa_mtb,$(1)),eco.odb,route.odb)
 
 .SECONDEXPANSION:
 $(foreach stage,$(STAGES),$(eval \
 $(BUILD_DIR)/%/$(stage).odb: $(BUILD_DIR)/%/$$$$(call previous_$(stage),$$$$*) $(BUILD_DIR)/%/$(stage).inputs ; \
 	LEVEL=$$* $$(PIN) $$(ROUTER) flow/$(stage).tcl > $$(@D)/$(stage).log 2>&1))
+
+# At the top a stage after routing balances each partition's clock tap; it reads the partition's
+# port registers' clock window, one corner a session.
+$(TOP)/port_clock_%.inputs: FORCE
+	@$(STAMP) $@ flow/corowa_mtb/port_clock.tcl flow/flat_design.tcl flow/platform.tcl $(wildcard constraints/mtb_core.*.sdc) /opt/signoff/sdc.tcl
+
+$(TOP)/port_clock_%.txt: $(PARTITION)/final.odb $(TOP)/port_clock_%.inputs
+	LEVEL=corowa_mtb CORNER=$* $(PIN) $(ROUTER) flow/corowa_mtb/port_clock.tcl > $(TOP)/port_clock_$*.log 2>&1
+
+$(TOP)/eco.inputs: FORCE
+	@$(STAMP) $@ flow/eco.tcl flow/corowa_mtb/taps.tcl $(call level_sources,corowa_mtb)
+
+$(TOP)/eco.odb: $(TOP)/route.odb $(TOP)/eco.inputs $(TOP)/port_clock_SS.txt $(TOP)/port_clock_FF.txt $(VIEWS)
+	LEVEL=corowa_mtb $(PIN) $(ROUTER) flow/eco.tcl > $(@D)/eco.log 2>&1
 
 # the top reads the partition as a hard block at every stage
 $(foreach stage,$(STAGES),$(TOP)/$(stage).odb): $(VIEWS)

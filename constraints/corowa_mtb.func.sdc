@@ -29,6 +29,12 @@ set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 364 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
+# The hops between partitions end on their scan inputs, which only the SI pins of scan flops read. With
+# scan_en held low a partition's state and outputs do not depend on scan_in: its final netlist is proved
+# equal, scan_en at 0, to RTL that never reads scan_in (make equivalence-mtb_core). Shift mode times
+# these hops at the shift period.
+set_false_path -through [get_pins {u_core*/scan_in[*]}]
+
 set reg [at_mean_arrival clk_reg]
 
 # register port

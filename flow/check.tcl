@@ -6,11 +6,14 @@ set mode $::env(MODE)
 read_corner_views {SS FF}
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
+
+# The parasitics come first, as in sign-off: the port budgets are taken against the register nearest
+# the mean clock arrival, which the extracted tree decides.
+read_spef $build_dir/final/$design.spef
 with_output_to_variable messages {
   read_sdc constraints/$design.$mode.sdc
 }
 puts $messages
-read_spef $build_dir/final/$design.spef
 
 set checks $build_dir/checks_$mode.txt
 file delete $checks

@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 read_corner_views {SS FF}
-read_db $build_dir/route.odb
+read_db $build_dir/$final_source.odb
 set ::clock_tree_built 1
 read_sdc $sdc
 source $platform_dir/setRC.tcl

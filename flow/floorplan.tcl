@@ -9,7 +9,7 @@ read_sdc $sdc
 source $platform_dir/setRC.tcl
 
 # scan flops count towards the outline
-puts "scan flops: [swap_scan_flops $scan_enable]"
+puts "scan flops: [swap_scan_flops $scan_enable $scan_excluded]"
 
 source flow/$level/floorplan.tcl
 

@@ -1,6 +1,7 @@
 # Muxed scan: every DFFHQN becomes the SDFH of the same size and threshold voltage, which keeps D, CLK
-# and QN. Flops with an asynchronous reset (the reset synchronizers) have another master and stay.
-proc swap_scan_flops {enable_port} {
+# and QN. Flops with an asynchronous reset (the reset synchronizers) have another master and stay, and
+# so do those that match the excluded patterns.
+proc swap_scan_flops {enable_port excluded} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set enable [[$block findBTerm $enable_port] getNet]
@@ -8,6 +9,11 @@ proc swap_scan_flops {enable_port} {
   foreach inst [$block getInsts] {
     if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> size vt]} continue
     set name [$inst getName]
+    set kept 0
+    foreach pattern $excluded {
+      set kept [expr {$kept || [string match $pattern [string map {\\ {}} $name]]}]
+    }
+    if {$kept} continue
     set nets [lmap pin {D CLK QN} { [$inst findITerm $pin] getNet }]
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$vt] $name]
@@ -160,6 +166,11 @@ proc stitch_scan_chains {domains edge} {
       }
       $port disconnect
       $port connect $net
+      # the partitions' last link keeps its wires but not the port's name, which the netlist writer
+      # would otherwise give to two nets
+      if {$returning} {
+        $tail_net rename "scan_link_$chain"
+      }
       remove_unread $tail_net
       puts "scan chain $chain ($clock): [llength $members] flops"
     }

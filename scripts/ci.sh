@@ -13,6 +13,7 @@ steps=(
   early-mtb_core
   early-corowa_mtb
   flow-ci
+  check-flat
   reset-netlist-mtb_core
   scan-mtb_core
   scan-corowa_mtb

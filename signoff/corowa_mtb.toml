@@ -38,6 +38,27 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties the top's chain outputs low"
 
+# outputs that the tree's limits hold at 0
+[[allow]]
+what = "constant_output"
+names = ["node_index[20]", "node_index[21]", "node_index[22]", "node_index[23]", "node_index[24]", "node_index[25]", "node_index[26]", "node_index[27]", "node_index[28]", "node_index[29]", "node_index[30]", "node_index[31]", "node_level[5]"]
+reason = "a tree has at most 2^20 leaves (n <= S + 14, S <= 6), so node indices fit 20 bits and levels stay under 32; the ports keep the widths of the interface"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.cross_request", "u_reg_port.cross_ack"]
+reason = "request and acknowledge levels of the register port's four-phase handshake, two stages each way"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_address", "u_reg_port.hold_data", "u_reg_port.hold_write"]
+reason = "held by the register side from the request until the acknowledge; the core side acts on them only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_rdata"]
+reason = "written by the core side before it raises the acknowledge and held until the request falls; the register side takes it on the synchronized acknowledge"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]

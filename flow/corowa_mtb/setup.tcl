@@ -17,7 +17,10 @@ set clock_layers M6-M7
 # outline
 set west_end 80.0
 set channel 10.0
-set north_strip 30.0
+# The strip above the partitions carries every net out of the west end on M2, M4 and M6, since the
+# partitions block those layers. 2,716 nets crossed its east edge on one placement, against the 2,381
+# tracks of a 40 um band; a 50 um band gives 2,976.
+set north_strip 40.0
 set halo_x 5.0
 set halo_y 2.0
 set place_density 0.60
@@ -39,6 +42,9 @@ set slvt_margin 40
 
 # scan: chains 0 to 3 run through the partitions in the netlist and end on the top's own flops
 set scan_enable scan_en
+# the first stage of each handshake synchronizer must feed its second stage alone, so it stays out
+# of scan rather than end or pass a chain
+set scan_excluded {u_reg_port.u_request_sync.meta* u_reg_port.u_ack_sync.meta*}
 set scan_domains {clk_core {0 1 2 3 4 5 6} clk_reg {7}}
 set scan_edge west
 
@@ -59,3 +65,17 @@ set hold_margin 6
 # global routes miss it by less than the floor (ps)
 set groute_setup_margin 5
 set route_slack_floor 45
+
+# After routing, each partition's clock pin is set to the middle of its tap, and leaf buffers that
+# clock its earliest tap registers are made smaller, aiming at this skew between the sides (ps). The
+# sizes are tried in order; the pin's own buffer then feeds one partition pin alone.
+set tap_goal 20
+set tap_goal_centre 3
+set tap_max_slew 60
+set tap_leaf_sizes {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set tap_delay_sizes {BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set tap_slow_sizes {BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+
+# the database that the final stage fills: the clock taps are balanced after routing (flow/eco.tcl)
+set final_source eco

@@ -37,6 +37,7 @@ set slvt_margin 40
 
 # scan
 set scan_enable scan_en
+set scan_excluded {}
 set scan_domains {clk_core {0 1 2 3}}
 set scan_edge north
 
@@ -60,3 +61,6 @@ set hold_margin 6
 # global routes miss it by less than the floor (ps)
 set groute_setup_margin 5
 set route_slack_floor 45
+
+# the database that the final stage fills
+set final_source route

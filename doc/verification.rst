@@ -62,14 +62,22 @@ Runs
 
 Each run loads the 86 constants at least once, which costs about 5,300 ``clk_core`` cycles. Cycle counts below are
 those of the current RTL. One ``clk_core`` cycle of the whole block takes 130 to 220 us to simulate in Verilator on
-the project's machine, depending on its load, so the nine runs take about 30 to 42 s together.
+the project's machine, depending on its load. The nine runs took 24 s together in the sign-off's bench check of the
+RTL of commit 0466897 with this bench on a quiet machine and 34 s under load, against the limit of 40 s.
 
 ==============================  ===========================================================  ===========
 Plusargs                        Content                                                      Cycles
 ==============================  ===========================================================  ===========
 ``+test=workload``              n = 8, S = 4, L = 8, rows offered in every cycle,            40,000
                                 ``node_ready`` high; prints the throughput figure
-``+test=throughput_s2``         the same at S = 2, the smallest S held to 36 cycles          40,000
+``+test=throughput_s2``         a tree n = 4, S = 1, L = 4, then the workload at S = 2,      42,000
+                                the smallest S held to 36 cycles. The first tree leaves
+                                an odd number of chunks in the tiles of cores 2 to 5, so
+                                the larger chunks of the second need each tile's ring to
+                                start again at slot 0. Its seven jobs also move the job
+                                round robin, which, kept across trees, sends the
+                                level-8 root job to core 3
+                                (to core 2 in the workload run, core 0 in the deep run)
 ``+test=backpressure +seed=1``  random gaps in ``row_valid`` and random ``node_ready``,      16,000
                                 register reads during both trees; the next tree's first
                                 beat waits while the first tree drains; settings drawn
@@ -86,7 +94,10 @@ Plusargs                        Content                                         
                                 ``clk_reg`` cycles of a ``TREE`` write or ``CTRL`` write
                                 and of a ``TREE`` read; a repeated access shows in the
                                 reads that follow; accesses while the core domain is held
-                                in reset; constant writes cut by ``rst_reg_n``; a tree
+                                in reset; constant writes cut by ``rst_reg_n``; a tree.
+                                Each swept ``TREE`` read follows a read of ``ID``, so a
+                                read that the core reset cuts off must return 0 and not
+                                the ``ID`` left in ``reg_rdata``
 ``+test=errors``                a start with 85 constants, six settings out of range, two    15,000
                                 ``CONST_LO`` writes before ``CONST_HI``; a tree with two
                                 rows swapped, an early and a missing ``row_last``, and
@@ -115,6 +126,66 @@ The workload runs print ``FIGURE cycles_per_permutation`` as the Interface page'
 It is measured from the transfer of the (N/4)-th level-0 node to that of the (3N/4)-th, with the cycles divided by
 (N/2) (L/4 + 1). Both runs fail above the specification's 36 cycles. The workload run also gives the activity for
 power.
+
+Coverage and mutants
+--------------------
+
+The sign-off's coverage and mutant checks were run with the nine runs above on the RTL of commit 0466897 with this bench
+(``signoff run signoff/corowa_mtb.toml --only coverage`` and ``--only mutants``, the same for
+``signoff/mtb_core.toml``, default draw). The partition is judged as ``dut.u_core0`` of the same bench.
+
+============  ======  ========  =================  =================
+Design        Lines   Branches  Mutants, all       Mutants, control
+============  ======  ========  =================  =================
+corowa_mtb    99.6 %  98.8 %    27 of 30 (85 %)    18 of 20 (70 %)
+mtb_core      99.5 %  98.5 %    29 of 30 (85 %)    16 of 20 (70 %)
+============  ======  ========  =================  =================
+
+The bar of each draw is given in parentheses. Unreached lines and branches are the default item of the leaf
+sponge's read state (no input leads to its three unused codes), a job read held back by a job write or a node store
+in the same cycle, a slot whose rows finish reading before those of the older slot, the condition of the double-booking
+assertion in ``issue_select``, which holds only on a fault, and, at the top, a register request held high after ``reg_ack`` has risen.
+
+The job-credit mutant caught at the top (``row_distributor``, line 275) is caught only by the throughput limit
+of ``+test=throughput_s2``: the run reads 36.12 cycles per permutation against 35.21 without it.
+
+The survivors are listed below.
+
+================================================  ==============================================================
+Survivor                                          Reason
+================================================  ==============================================================
+``tree_merger``, match of table entry 8 ignores   Entry 8 is used only while entries 0 to 7 hold waiting nodes.
+valid and level (top)                             The listed runs reach at most six. A tree n = 6, S = 1,
+                                                  L = 4 with ``node_ready`` high in 3 % of cycles reaches eight,
+                                                  but needs 16,000 cycles and depends on the cycle in which the
+                                                  tree starts, so it is not a run.
+``residue_select`` of the internal layer          The third candidate is chosen only when the folded sum lies in
+(d = 4, core 2), third candidate lost (top)       [2p, 3p), which needs the low words of the total and of 4 x4
+                                                  both within about 2^38 of 2^64. That is a chance near 2^-50 per
+                                                  round, and the layer's inputs come out of earlier rounds, so no
+                                                  row can steer them.
+``u_pending`` address bit 1 inverted at every     The words are only permuted inside the macro. The sign-off sets
+access (top, core 4)                              such a mutant aside on smaller designs.
+``row_distributor``, job credit of core 3 never   The distributor would send a ninth job only while eight wait in
+falls (top, control)                              core 3. Jobs go into free contexts ahead of rows, and no short
+                                                  tree keeps all four contexts of a core busy that long.
+``row_distributor``, round robin stuck on the     Only the core that runs each job changes, and the interface
+highest core with credit (top, control)           leaves the order of nodes free.
+``u_pending`` write enable stuck at 1             A read also writes the current node into the word it reads.
+(partition)                                       The macro returns the old word, and the word read is never
+                                                  read again before it is rewritten (a sibling's word is freed,
+                                                  a job's word is read once).
+``leaf_sponge`` read round robin, three           The contexts that need a chunk are read in a fixed order
+variants (partition, control)                     instead of in turn. Each still gets its two reads within a few
+                                                  cycles, so only the timing and order of nodes change.
+``credit_job`` not reset (partition, control)     The output can differ only in the first cycle of reset, when
+                                                  the distributor that counts it is in reset too.
+================================================  ==============================================================
+
+Not reached by any run: the pending-word wait (a context that finds its pending word held by an older pair,
+assertion ``wait_on_older_pair``), and a core with all eight job credits in use. Trees n = 5 to 7 with S = 1 to 3
+and ``node_ready`` high in 3 to 6 % of cycles did not reach the wait either, and no run holds more than one waiting
+job per core.
 
 Readings of the Interface page
 ------------------------------

@@ -944,11 +944,19 @@ module corowa_mtb_tb;
 
   // runs
 
-  task automatic run_workload(int s, int n);
+  task automatic run_workload(int s, int n, bit small_first);
     s = (chunk_log > 0) ? chunk_log : s;
     n = (leaves_log > 0) ? leaves_log : n;
     load_constants(0, CONSTANT_COUNT - 1);
     expect_reg(ADDR_STATUS, IDLE | LOADED, "after loading the constants");
+
+    // a tree of eight chunks first leaves an odd count in the tiles of cores 2 to 5, whose rings must start again
+    // at slot 0 for the larger chunks. Its seven jobs move the round robin, so the level-8 root job meets core 3.
+    if (small_first) begin
+      begin_tree(3, 4, 1, 4);
+      finish_tree("small tree ahead of the measured one");
+    end
+
     begin_tree(1, n, s, 8);
     finish_tree("workload");
     report_figure();
@@ -1088,6 +1096,11 @@ module corowa_mtb_tb;
     core = kind != 1;
     register = kind != 0;
     written = tree_setting(2 + next_main(8), 1 + next_main(2), 4 * (1 + next_main(32)));
+
+    // ID in reg_rdata beforehand, so that a read the core side never answered cannot pass with stale data
+    if (operation == 1)
+      expect_reg(ADDR_ID, ID_VALUE, "ID before a read across a reset");
+
     fork
       begin
         case (operation)
@@ -1402,8 +1415,8 @@ module corowa_mtb_tb;
 
     power_on();
     case (test_name)
-      "workload": run_workload(4, 8);
-      "throughput_s2": run_workload(2, 8);
+      "workload": run_workload(4, 8, 1'b0);
+      "throughput_s2": run_workload(2, 8, 1'b1);
       "backpressure": run_backpressure();
       "reset_core": run_reset_core();
       "reset_reg": run_reset_reg();

@@ -23,9 +23,9 @@ $(addprefix unit-,$(UNITS)): unit-%: tests/unit/%_tb.sv $(RTL) $(MEMORY_MODELS)
 
 function: $(addprefix function-,$(LEVELS))
 
-# lock, design, bench and mutants; coverage joins at RTL freeze
+# lock, design, bench, coverage and mutants
 $(addprefix function-,$(LEVELS)): function-%:
-	$(SIGNOFF) signoff/$*.toml --only lock,design,bench,mutants -j 4 --out $(BUILD_DIR)/signoff-ci/$*
+	$(SIGNOFF) signoff/$*.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD_DIR)/signoff-ci/$*
 
 ci:
 	scripts/ci.sh

@@ -20,6 +20,7 @@ place        ``flow/place.tcl``                          ``place.odb``, ``place.
 cts          ``flow/cts.tcl``, ``flow/LEVEL/clock.tcl``  ``cts.odb``, ``cts.def``, ``cts.rpt``
 groute       ``flow/groute.tcl``                         ``groute.odb``, ``groute.def``, ``groute.rpt``
 route        ``flow/route.tcl``                          ``route.odb``, ``route.def``, ``route_drc.rpt``, ``antenna.rpt``
+eco          ``flow/eco.tcl``, ``corowa_mtb/taps.tcl``   ``eco.odb``, ``eco.log``; the top only, after ``port_clock_{SS,FF}.txt``
 final        ``flow/final.tcl``                          ``final.odb``, ``final/LEVEL.{def,v,spef}``, ``final.rpt``, ``final_checks.txt``
 check        ``flow/check.tcl``                          ``checks_MODE.txt``, ``check_MODE.rpt``, one session for each mode
 views        ``flow/abstract.tcl``                       ``views/mtb_core.lef``, ``views/mtb_core_{SS,TT,FF}.lib`` (partition)
@@ -147,23 +148,23 @@ west end                               80 um
 partitions                             six in R0 on the south edge, from x = 80 um
 channels                               10 um between partitions and after the last one
 outline width                          80 + 6 x (partition width + 10)
-outline height                         119.88 + 10 + 30, rounded up to 594 rows = 160.38 um
+outline height                         119.88 + 10 + 40, rounded up to 630 rows = 170.10 um
 =====================================  ====================================================
 
 Each partition starts on a whole number of M5 pitches (48 nm), so that its M5 pins stand on the top's tracks
 as on its own; the router found no access to any of them otherwise. The rows stop 5 um short of each
 partition's sides and 2 um above it, so the channels hold no cells and no
-row is too short for its taps. The strip over the partitions and the channel above them, 40 um together, and
+row is too short for its taps. The strip over the partitions and the channel above them, 50 um together, and
 the west end carry the top's cells. The row distributor, tree merger, register port, node output buffer and
 register, the reset synchronizers and the first spine stage are held in the west end during placement; the
 other spine and merge stages are placed freely and settle over their taps.
 
 The first spine stage takes the merger's and the distributor's outputs, three times as many nets as it drives.
-Placed freely, it settled over its tap, and 2,540 nets had to leave the west end through the 40 um of strip at
-its east edge, where the router counted 2,380 tracks. Held in the west end, it brings that to about 2,200, which
-still leaves the exit nearly full: a placement that adds nets there, such as buffers on the top's input ports,
-can tip the global route into overflow.
-The partitions block M2 to M6 over their whole area, so only the strip carries signals east.
+Placed freely, it settled over its tap, and 2,540 nets had to leave the west end through the strip at its east
+edge, then 40 um high, where the router counted 2,380 tracks. Held in the west end, it brought that to about 2,200,
+which left the exit nearly full, and a later placement with the same netlist sent 2,716 nets there and overflowed.
+The partitions block M2 to M6 over their whole area, so only the strip carries signals east. The strip and channel
+are now 50 um high, which gives about 2,980 tracks at the exit; the global route ends without overflow.
 
 The west end's guide is dropped before the clock tree: clock and repair buffers join no group, and the guide
 pushed them out of its box, which left the west end's registers on leaf wires 80 um long, with 320 ps slews and
@@ -185,12 +186,18 @@ Scan
 
 After the netlist is read, every DFFHQN becomes the SDFH of the same size and threshold voltage, with its
 enable on ``scan_en``. Flops with an asynchronous reset (the reset synchronizers) have another master and
-stay off the chains. After the first global placement the flops of each clock domain are ordered along one
+stay off the chains, and so do the first stages of the register port's two handshake synchronizers, which must
+feed their second stage alone (``scan_excluded`` in the top's settings). After the first global placement the flops of each clock domain are ordered along one
 path, in strips of 5 um parallel to the edge that holds the scan ports, each strip crossed in the other
 direction from the one before. Chain k of n takes every n-th flop of that path. A chain from a scan input
 runs inwards on its even flops and back on its odd ones, so both of its ends lie near the ports. The top's
 chains 0 to 3 already run through ``u_core0`` to ``u_core5`` in the netlist, and their top flops are taken from
-the east end back to ``scan_out``.
+the east end back to ``scan_out``. The net that joined ``u_core5`` to the port in the netlist keeps its wires
+as ``scan_link_K``, so that no inner net bears a port's name.
+
+In the functional mode the scan hops between partitions (``u_coreN/scan_out`` to ``u_coreN+1/scan_in``) are a
+false path. With ``scan_en`` low the partition's final netlist is proved equal to RTL that never reads
+``scan_in`` (``make equivalence-mtb_core``), so no state depends on them; the shift mode times them.
 
 ==========  ======  ==========================================================================
 Level       Chains  Domains
@@ -487,52 +494,63 @@ nothing fails is a failure too.
 Results
 -------
 
-Both levels of the current RTL routed at full size, with every check of ``scripts/check_flow.py`` passing and
-both final netlists proved equal to the RTL. Slacks are on extracted parasitics, in ps, with the SDC's derates.
+Both levels of the current RTL routed at full size, from the flow of commit 92b4c7f (``make flow-ci`` and
+``make check-flat`` on 6 threads), with every check of ``scripts/check_flow.py`` passing and both final
+netlists proved equal to the RTL. Slacks are on extracted parasitics, in ps, with the SDC's derates.
 
 =============================  ======================  ======================
 Figure                         mtb_core                corowa_mtb
 =============================  ======================  ======================
-outline                        195.858 x 119.880 um    1,315.170 x 160.380 um
+outline                        195.858 x 119.880 um    1,315.170 x 170.100 um
 cells synthesized              80,099                  43,260
-cells routed                   89,812                  67,613
-standard cell area             12,797 um2              10,010 um2
-SLVT share                     26.2%                   7.4%
-setup at SS, func              +28.1                   +0.03
-hold at FF, func               +6.3                    +6.0
-setup at SS, shift             +5,590                  +218
+cells routed                   89,812                  62,132
+standard cell area             12,734 um2              9,503 um2
+utilization of the free rows   63.8%                   11.6%
+SLVT share                     26.2%                   7.8%
+setup at SS, func              +28.1                   +6.3
+hold at FF, func               +6.3                    +6.3
+setup at SS, shift             +5,590                  +232
 TNS                            0                       0
 global-route overflow          0                       0
 router markers after fill      0                       0
 unrouted nets                  0                       0
-clock insertion at SS, FF      160, 104                580, 416
-hold buffers                   753                     6,361
+clock insertion at SS, FF      169, 112                574, 407
+hold buffers                   753                     5,448
 equivalence to the RTL         proved                  proved
 =============================  ======================  ======================
 
-Cells routed exclude fill and taps; the top's area excludes the partitions. The hold buffers are those of the
-clock-tree and global-route stages. The top meets setup with nothing to spare.
+Cells routed exclude fill and taps; the top's area excludes the partitions. The top's utilization counts the
+strip and channels, where little logic stands. The hold buffers are those of all repair stages. Over the whole
+block, six partitions and the top, 24.3% of 601,004 cells are SLVT.
 
 In the partition 205 endpoints missed hold at FF before repair, none of them at a memory pin, and the clock stage
-added 544 hold buffers. The memories lead the registers' mean by 36 to 40 ps at FF and 54 to 59 ps at SS.
+added 544 hold buffers. The memories lead the registers' mean by 36 to 44 ps at FF and 55 to 63 ps at SS.
 
-At the top the spine and merge registers at each tap and the partition's port registers arrive within 30 ps:
+At the top the spine and merge registers at each tap and the partition's port registers arrive within 30 ps,
+measured flat (``make clock-report``) after the tap stage:
 
-==========  ============  ============
-Partition   SS (ps)       FF (ps)
-==========  ============  ============
-u_core0     +20.1         +19.0
-u_core1     -0.6          +3.3
-u_core2     +6.2          +7.3
-u_core3     +16.1         +13.1
-u_core4     +17.4         +15.3
-u_core5     +19.3         +20.8
-==========  ============  ============
+==========  ======================  ======================
+Partition   offset SS / FF (ps)     tap skew SS / FF (ps)
+==========  ======================  ======================
+u_core0     -0.7 / +2.8             18.1 / 13.8
+u_core1     +1.0 / +2.6             19.4 / 18.9
+u_core2     +2.3 / +5.4             16.1 / 14.7
+u_core3     +6.3 / +5.0             17.2 / 22.0
+u_core4     +5.9 / +9.7             18.6 / 21.4
+u_core5     +9.0 / +15.0            18.3 / 25.4
+==========  ======================  ======================
 
-A positive figure is a partition whose registers are later than the tap's. The last ``make flow-ci``, with the
-partition from its floorplan and the top from synthesis, took 18 minutes on 8 threads: the partition 3, its
-views 1, the top 11 (8 of them in detailed routing and the routed repair) and equivalence 3. Synthesis of the
-partition adds a minute from an empty ``build/``.
+A positive offset is a partition whose port registers are later than the tap's registers. The tap stage resized
+five clock-pin buffers, added one in front of ``u_core3`` and resized one leaf buffer (``flow/eco.tcl``, record in
+``runs/corowa_mtb-clock-taps.rst``).
 
-These figures rest on the memories' typical-only views, timed with a 10% derate, and on the partition's views
-at the top, so they are estimates until sign-off extracts and times both levels flat.
+Flat timing in the functional mode at SS meets inside the partitions (+28.1), between top registers (+8.4) and
+across the partitions' pins (+7.5); hold flat is +18.4 at SS and +6.3 at FF. The node outputs read -26.4 flat
+against +6.3 at the top alone, because flat the SDC's port budgets are taken against a partition's register (see
+Flat timing); that figure stands in ``signoff/pending``.
+
+A run of the partition from its floorplan and of the top from synthesis takes about 35 minutes on 6 threads, and
+the partition rebuilt so gave the same DEF, byte for byte apart from its header, as the run before it.
+
+These figures rest on the memories' typical-only views, timed with a 10% derate, and on the partition's views at
+the top.

@@ -31,3 +31,15 @@ the same, with input port buffers       2,215           overflow
 ======================================  ==============  ============
 
 The crossing counts come from the placed database and from the router's own count at the edge.
+
+With the same netlist, a later placement (the flow of the tap stage, with the scan hops between partitions made a
+false path and the partitions' last scan link renamed) sent 2,716 nets through the exit, and the global route
+stopped with overflow::
+
+    [WARNING GRT-1285] 2716 nets must cross the edge of the area from (0.0, 0.0) to (80.4, 160.4) um, but at
+    these settings the router counts 2381 tracks across it, so the route can't finish.
+
+Small changes of timing-driven placement move a few hundred nets across that edge, so the margin had to grow
+rather than the count be chased. The strip over the partitions went from 30 to 40 um, which makes the band at the
+exit 50 um high and gives about 2,980 tracks; the outline grew from 160.38 to 170.10 um. The global route then
+ended without overflow and the top routed with no marker.

@@ -87,3 +87,32 @@ R3-1   serious   At S = 2 and L = 8 the block gave 39.5      The tile holds two 
                  slots the 12-chunk window then held the     already covers. Two slots alone gave 39.34
                  distributor for 13,925 of 15,100 cycles.    and a wider window alone 39.53.
 =====  ========  ==========================================  ==========================================  ===========================================
+
+Layout review
+-------------
+
+The first pass of both levels to GDS, with the whole sign-off on each and the flat checks, found these faults in
+the implementation. Each fix is in the flow or the constraints; none needed an RTL change.
+
+=====  ========  ==========================================  ==========================================  ===========================================
+ID     Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ===========================================
+L-1    moderate  Flat, ``u_core1``'s port registers were     A stage after routing measures each tap on  ``make clock-report`` and
+                 clocked 28 ps ahead of the top's registers  extracted wires and resizes or adds the     ``make check-flat`` (tap skew at most
+                 at its tap (tap skew 48.7 ps against 30).   buffer at each partition's clock pin        25.4 ps); ``runs/corowa_mtb-clock-taps.rst``
+                 The tree aimed at the view's longest path,  (``flow/eco.tcl``).
+                 and routing moved the pins 23 to 32 ps.
+L-2    moderate  The nets out of the west end (2,716 on one  The strip over the partitions is 40 um      the global-route overflow check of
+                 placement) overflowed the 2,381 tracks of   high, 50 um with the channel, about 2,980   ``make flow-ci``;
+                 the strip at its exit.                      tracks.                                     ``runs/corowa_mtb-west-end.rst``
+L-3    minor     Scan chain 0 ended on the first stage of    The first stages of both handshake          sign-off ``crossings``; ``make
+                 the register port's request synchronizer,   synchronizers stay out of scan.             scan-corowa_mtb``
+                 which must feed its second stage alone.
+L-4    minor     The scan hop from ``u_core1`` to            False path through the partitions'          ``make equivalence-mtb_core`` with
+                 ``u_core2`` was timed at 909 ps in the      ``scan_in`` in the functional mode; the     ``scan_en`` low; the shift mode's timing
+                 functional mode and missed by 7 ps flat.    partition's state does not depend on it
+                                                             while ``scan_en`` is low.
+L-5    minor     Each memory clock buffer and the net it     The nets are named ``NAME_clock_net_K``.    sign-off ``rtl``, ``equiv``, ``power``,
+                 drove had one name, so the netlist could                                                ``ir`` and ``parasitics``
+                 not be read by the sign-off's checks.
+=====  ========  ==========================================  ==========================================  ===========================================

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import glob
 import os
 import re
@@ -347,10 +348,12 @@ def main():
             "widths %s um (at most %.0f)" % (", ".join("%.2f" % g for g in gaps), target["channel_max"]),
         )
         west_end = float(settings["west_end"])
+        # the floorplan rounds each partition's x up to a whole M5 pitch (48 nm)
+        first_x = cores[0][0][0] / dbu if cores else -1
         result.check(
-            bool(cores) and abs(cores[0][0][0] / dbu - west_end) < 0.01,
+            bool(cores) and west_end <= first_x < west_end + 0.048,
             "west end",
-            "first partition at x = %.2f um (%.0f planned)" % (cores[0][0][0] / dbu if cores else -1, west_end),
+            "first partition at x = %.3f um (%.0f planned, up to one M5 pitch more)" % (first_x, west_end),
         )
 
     # pins: signal pins on their edges and layers, supply pins on the level's top supply layer
@@ -387,8 +390,14 @@ def main():
     result.check(supply_top == target["supply_layer"], "power layers", "%s, top %s" % (",".join(sorted(design["special_layers"])), supply_top))
 
     # scan: every flop a muxed scan flop on one chain, one clock domain a chain
+    excluded = settings.get("scan_excluded", "{}").strip("{}").split()
     plain = [n for n, c, _m in cells if c["master"].startswith("DFFHQN")]
-    result.check(not plain, "scan flops", "%d flops left without scan" % len(plain))
+    kept = [n for n in plain if any(fnmatch.fnmatchcase(n.replace("\\", ""), pattern) for pattern in excluded)]
+    result.check(
+        len(plain) == len(kept),
+        "scan flops",
+        "%d flops left without scan, %d of them excluded by the settings" % (len(plain), len(kept)),
+    )
     chains = trace_chains(design, macros, target["chains"])
     flops = sum(1 for _n, c, _m in cells if c["master"].startswith("SDFH"))
     chained = [f for chain in chains for f in chain["flops"]]

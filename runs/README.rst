@@ -26,6 +26,11 @@ mtb_core, input buffers kept            ``mtb_core-port-buffers.rst``        fin
 corowa_mtb, input buffers kept          ``mtb_core-port-buffers.rst``        route, stopped  -74.7     -         +5.3     0             -    -
 corowa_mtb, input buffers               ``corowa_mtb-west-end.rst``          groute          -         -         -        overflow      -    -
 corowa_mtb, no port buffers             ``mtb_core-port-buffers.rst``        final           +0.03     0         +6.0     0             0    10,010
+corowa_mtb, strip 30 um, new scan       ``corowa_mtb-west-end.rst``          groute          -         -         -        2,716 nets    -    -
+corowa_mtb, tap stage (trial)           ``corowa_mtb-clock-taps.rst``        final           +1.5      0         +6.1     0             0    -
+corowa_mtb, strip 40 um, tap stage      ``corowa_mtb-clock-taps.rst``        final           +6.3      0         +6.3     0             0    9,503
+mtb_core, second whole sign-off         ``mtb_core-signoff-2.rst``           sign-off        +39.5     -         +6.3     -             0    -
+corowa_mtb, first whole sign-off        ``corowa_mtb-signoff-1.rst``         sign-off        +11.2     -         +5.4     -             -    -
 ======================================  ===================================  ==============  ========  ========  =======  ============  ===  ==========
 
 A dash is a figure that the run did not reach or that was not kept.

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 import argparse
-import fnmatch
 import pathlib
 import sys
+
+import pending
 
 MODES = ["func", "shift"]
 CORNERS = ["SS", "FF"]
@@ -88,40 +89,14 @@ def items(build):
     return found
 
 
-def pending_rows(path):
-    """The rows of the pending list for these checks: keys without a colon that start with flat/."""
-    rows = {}
-    for line in path.read_text().splitlines():
-        words = line.split(None, 1)
-        if words and not words[0].startswith("#") and ":" not in words[0] and words[0].startswith("flat/"):
-            rows[words[0]] = words[1] if len(words) > 1 else ""
-    return rows
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/flat")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    rows = pending_rows(pathlib.Path(args.pending))
-    used = set()
-    failed = 0
-    for key, figure, verdict in items(pathlib.Path(args.build)):
-        shown = "-" if figure is None else f"{figure:g}"
-        if verdict is True:
-            print(f"pass     {key:50} {shown}")
-            continue
-        keys = [row for row in rows if fnmatch.fnmatchcase(key, row)]
-        used.update(keys)
-        if keys and figure is not None:
-            print(f"pending  {key:50} {shown}  ({rows[keys[0]]})")
-        else:
-            print(f"FAIL     {key:50} {shown}  {verdict if isinstance(verdict, str) else 'fails'}")
-            failed += 1
-    for row in sorted(set(rows) - used):
-        print(f"FAIL     {row:50} listed in {args.pending}, but nothing under it fails")
-        failed += 1
+    rows = pending.read_rows(pathlib.Path(args.pending), "flat/")
+    failed = pending.judge(items(pathlib.Path(args.build)), rows, args.pending, 50)
     print(f"flat checks: {failed} failing" if failed else "flat checks: pass")
     return 1 if failed else 0
 

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 import argparse
-import fnmatch
 import pathlib
 import re
 import sys
+
+import pending
 
 # figure in final_checks.txt that must be 0
 LAYOUT_COUNTS = ["router_violations", "wiring_faults", "unrouted_nets", "illegal_macros",
@@ -60,17 +61,6 @@ def level_items(build, level):
     return items
 
 
-def pending_rows(path):
-    """The flow's own rows of the pending list: keys without a colon that start with flow/."""
-    rows = {}
-    if path.exists():
-        for line in path.read_text().splitlines():
-            words = line.split(None, 1)
-            if words and not words[0].startswith("#") and ":" not in words[0] and words[0].startswith("flow/"):
-                rows[words[0]] = words[1] if len(words) > 1 else ""
-    return rows
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
@@ -78,26 +68,9 @@ def main():
     parser.add_argument("levels", nargs="+")
     args = parser.parse_args()
 
-    rows = pending_rows(pathlib.Path(args.pending))
-    used = set()
-    failed = 0
-    for level in args.levels:
-        for item, figure, verdict in level_items(pathlib.Path(args.build), level):
-            shown = "-" if figure is None else f"{figure:g}"
-            if verdict is True:
-                print(f"pass     {item:45} {shown}")
-                continue
-            keys = [key for key in rows if fnmatch.fnmatchcase(item, key)]
-            used.update(keys)
-            reason = verdict if isinstance(verdict, str) else "fails"
-            if keys and figure is not None:
-                print(f"pending  {item:45} {shown}  ({rows[keys[0]]})")
-            else:
-                print(f"FAIL     {item:45} {shown}  {reason}")
-                failed += 1
-    for key in sorted(set(rows) - used):
-        print(f"FAIL     {key:45} listed in {args.pending}, but nothing under it fails")
-        failed += 1
+    rows = pending.read_rows(pathlib.Path(args.pending), "flow/")
+    found = [item for level in args.levels for item in level_items(pathlib.Path(args.build), level)]
+    failed = pending.judge(found, rows, args.pending, 45)
     print(f"flow checks: {failed} failing" if failed else "flow checks: pass")
     return 1 if failed else 0
 

@@ -28,10 +28,13 @@ set place_density 0.60
 # placement repair aims this far past the clock, for the tree and the routes (ps)
 set setup_margin 15
 
-# No buffers are added at the ports. The nets out of the west end fill the strip's tracks at its
-# east edge, and the input buffers tipped the global route into overflow; told to keep the ports'
-# buffers, the repairs also left the inverters at the node outputs at their synthesized size.
-set port_buffers 0
+# Input buffers before placement, on every input, tipped the global route into overflow at the west
+# end's exit when the north strip was 30 um, and told to keep the ports' buffers, the repairs left the
+# inverters at the node outputs at their synthesized size. So the buffers come after the placement
+# repairs, which have buffered the outputs by then, on each input that still reaches logic (210 of
+# the 218 that are not clocks), each by its port.
+set port_buffers late
+set port_buffer_cell BUFx2_ASAP7_75t_L
 
 # repairs may spend 10% of area on 1% of the period, as in the partition; the strip has room
 set area_per_period 10

@@ -43,3 +43,29 @@ Small changes of timing-driven placement move a few hundred nets across that edg
 rather than the count be chased. The strip over the partitions went from 30 to 40 um, which makes the band at the
 exit 50 um high and gives about 2,980 tracks; the outline grew from 160.38 to 170.10 um. The global route then
 ended without overflow and the top routed with no marker.
+
+Input buffers by their ports
+----------------------------
+
+The top's first whole sign-off failed its electrical check on 44 input ports that reached logic with no
+buffer (``corowa_mtb-signoff-1.rst``). With the 40 um strip, the flow of commit c4d8aa7 puts a buffer behind
+each input port whose net still reaches a cell other than a buffer once the placement repairs are done (210 of
+the 218 inputs that are not clocks), and the later repairs keep them.
+
+Left where the tool put them, the 210 buffers stood at the west end's east edge, at x = 80 um, where the nets
+leave it, and the global route's last iterations left 12 edges short of tracks at the exit's corner (79.2 to 80.4 um,
+118.6 to 120.3 um), under the same nets as in the first route above. Placed just inside the core by their ports,
+which stand on the west edge and on the north edge over the west end, the buffers leave the exit as it was: the
+global route ended without overflow, its tightest area at (78.7, 130.0) to (80.9, 132.2) um at 119% of what
+detailed routing can fill, and detailed routing ended with no marker.
+
+===============================  ==========  ===========  ========  =========  ========
+Run (flow of commit c4d8aa7)     Stage       Overflow     SS setup  FF hold    Markers
+===============================  ==========  ===========  ========  =========  ========
+buffers where the tool put them  groute      12 edges     -         -          -
+buffers by their ports           groute      0            +6.3 ps   +5.0 ps    -
+buffers by their ports           final       -            +5.1 ps   +7.0 ps    0
+===============================  ==========  ===========  ========  =========  ========
+
+The figures are the flow's own (``groute.rpt``, ``final.rpt``, ``final_checks.txt``). At the final stage every
+input port but the two clocks drives one buffer alone; SLVT is 6.0% of the top's cells.

@@ -33,8 +33,10 @@ memories or partitions, cuts the rows, inserts taps, builds the power grid and p
 stage runs a first global placement, stitches the scan chains by location, places again driven by timing,
 repairs slew, capacitance and setup, and legalizes. In the partition it first puts a buffer on each input port,
 which the repairs keep, since sign-off wants a buffer at each port that switches and the repairs had taken out
-those of ``in_valid`` and ``node_ready``; the outputs leave through the inverter behind each flop. The top adds
-none: its west end has no room to spare at its exit (see below). Every stage logs to ``STAGE.log`` beside its results. Up to placement the SS corner alone
+those of ``in_valid`` and ``node_ready``; the outputs leave through the inverter behind each flop. At the top,
+where buffers on every input before placement overflowed the west end's exit, a buffer goes behind each input
+that still reaches logic once the placement repairs are done, placed by its port and kept from then on (210
+buffers). Every stage logs to ``STAGE.log`` beside its results. Up to placement the SS corner alone
 is loaded, with ideal clocks; from the clock tree on, the slow (SS) and fast (FF) corners are loaded together,
 so that each repair sees both.
 

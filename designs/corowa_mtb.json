@@ -73,7 +73,8 @@
    "+test=reset_sweep +seed=5",
    "+test=errors",
    "+test=limits",
-   "+test=deep"
+   "+test=deep",
+   "+test=pending_wait"
   ]
  },
  "spec": "doc/specification.rst",

@@ -68,7 +68,8 @@
    "+test=reset_sweep +seed=5",
    "+test=errors",
    "+test=limits",
-   "+test=deep"
+   "+test=deep",
+   "+test=pending_wait"
   ],
   "instance": "dut.u_core0"
  },

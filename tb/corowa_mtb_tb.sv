@@ -165,6 +165,15 @@ module corowa_mtb_tb;
   logic [5:0] node_level_seen;
   logic [31:0] node_index_seen;
   int core_reset_edges;
+  int pulse_period;
+  longint pulse_from_cycle;
+
+  // pending words of each core as its node order implies, until the first merger job
+  bit word_held [6][32];
+  int word_pair [6][32];
+  bit word_tracked [6];
+  int jobs_formed;
+  int word_waits;
 
   // register port snapshots, taken at the request and at the acknowledge
   longint req_cycle;
@@ -180,6 +189,38 @@ module corowa_mtb_tb;
   logic req_edge;
   logic [31:0] rdata_before;
   real reg_free_ns;
+
+  // A node below level S finds its pending word free, holding its sibling, or holding another pair, and then its
+  // context waits. A core serves its finishing contexts one at a time and sends each node out before the lookup,
+  // so the order of a core's nodes at the port gives every outcome. A job's word write from the spine can push a
+  // lookup to a later cycle, so the tracking stops at the first merger job, and in a core at its first wait.
+  function automatic void track_pending_word(int level, int index);
+    int core;
+    int word;
+    if (level >= tree_s) begin
+      if (level < tree_n && seen[node_offset(level) + (index ^ 1)])
+        jobs_formed = jobs_formed + 1;
+      return;
+    end
+    core = (index >> (tree_s - level)) % 6;
+    if (jobs_formed > 0 || !word_tracked[core])
+      return;
+    word = 4 * (level % 8) + (index >> 1) % 4;
+    if (!word_held[core][word]) begin
+      word_held[core][word] = 1'b1;
+      word_pair[core][word] = index >> 1;
+    end else if (word_pair[core][word] == index >> 1) begin
+      word_held[core][word] = 1'b0;
+    end else begin
+      word_waits = word_waits + 1;
+      word_tracked[core] = 1'b0;
+      $display("%0.1f ns node (%0d, %0d) waits in core %0d for the word of pair %0d", $realtime, level, index, core,
+               word_pair[core][word]);
+      if (word_pair[core][word] > index >> 1)
+        fail($sformatf("node (%0d, %0d) waits for the word of the younger pair %0d", level, index,
+                       word_pair[core][word]));
+    end
+  endfunction
 
   // KAT files
   element_t kat [0:4095];
@@ -523,6 +564,7 @@ module corowa_mtb_tb;
           seen[id] = 1'b1;
           nodes_received = nodes_received + 1;
           perm_weight = perm_weight + ((level == 0) ? tree_length / 4 : 1);
+          track_pending_word(level, index);
           progress_cycle = core_cycle;
           if (node_data_seen !== expected[id]) begin
             mismatches = mismatches + 1;
@@ -587,6 +629,8 @@ module corowa_mtb_tb;
     // node sink
     if ($realtime + core_low_ns > override_from_ns && $realtime + core_low_ns < override_to_ns) begin
       node_ready = override_value;
+    end else if (pulse_period > 0 && word_waits == 0) begin
+      node_ready = core_cycle >= pulse_from_cycle && (core_cycle - pulse_from_cycle) % pulse_period == 0;
     end else begin
       if (ready_run == 0) begin
         ready_state = next_node(100) < ready_percent;
@@ -748,6 +792,12 @@ module corowa_mtb_tb;
     level0_count = 0;
     perm_weight = 0;
     mismatches = 0;
+    for (int core = 0; core < 6; core++) begin
+      word_held[core] = '{default: 1'b0};
+      word_tracked[core] = 1'b1;
+    end
+    jobs_formed = 0;
+    word_waits = 0;
     root_seen = 1'b0;
     figure_first_cycle = -1;
     figure_last_cycle = -1;
@@ -1323,6 +1373,24 @@ module corowa_mtb_tb;
     finish_tree("deep tree");
   endtask
 
+  // n = 6, S = 2, L = 4 deals chunks 0, 6 and 12 to core 0, and their level-0 pairs share pending words.
+  // node_ready stays low for 1,000 cycles after START and then rises for one cycle in 350, so that core 0 pushes a
+  // node only now and then and a leaf of chunk 12 is served while a pair of chunk 6 is still half stored. Periods
+  // of 330 to 380 give the wait. The pulses end at the first wait that the port order shows.
+  task automatic run_pending_wait();
+    int period;
+    if (!$value$plusargs("ready_period=%d", period))
+      period = 350;
+    load_constants(0, CONSTANT_COUNT - 1);
+    pulse_period = period;
+    pulse_from_cycle = cycle_limit;
+    begin_tree(1, 6, 2, 4);
+    pulse_from_cycle = core_cycle + 1000;
+    finish_tree("pending-word wait");
+    if (word_waits == 0)
+      fail("no context waited for its pending word before the first merger job; the run misses its aim");
+  endtask
+
   // main
 
   initial begin
@@ -1372,6 +1440,8 @@ module corowa_mtb_tb;
     override_from_ns = -1.0;
     override_to_ns = -1.0;
     override_value = 1'b1;
+    pulse_period = 0;
+    pulse_from_cycle = 0;
     row_ready_seen = 1'b0;
     node_valid_seen = 1'b0;
     node_data_seen = '0;
@@ -1424,6 +1494,7 @@ module corowa_mtb_tb;
       "errors": run_errors();
       "limits": run_limits();
       "deep": run_deep();
+      "pending_wait": run_pending_wait();
       default: fail_now({"unknown test ", test_name});
     endcase
 

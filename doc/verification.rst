@@ -48,6 +48,8 @@ registers during a tree     ``STATUS`` = RUNNING and LOADED with only the errors
 reset values                ``ID``, ``TREE`` and ``STATUS`` = IDLE, with ``PERMS``, ``NODES`` and ``CYCLES`` at 0,
                             after power-on and after every core reset
 unknown values              ``row_ready``, ``node_valid`` and ``reg_ack`` known once the resets have acted
+pending words               a node that waits for its pending word holds a younger pair than the word's owner (see
+                            Pending words)
 ==========================  ==========================================================================================
 
 The bench samples the block's outputs and drives its inputs at the falling clock edges, and judges each transfer at
@@ -62,8 +64,10 @@ Runs
 
 Each run loads the 86 constants at least once, which costs about 5,300 ``clk_core`` cycles. Cycle counts below are
 those of the current RTL. One ``clk_core`` cycle of the whole block takes 130 to 220 us to simulate in Verilator on
-the project's machine, depending on its load. The nine runs took 24 s together in the sign-off's bench check of the
-RTL of commit 0466897 with this bench on a quiet machine and 34 s under load, against the limit of 40 s.
+the project's machine, depending on its load. The first nine runs took 24 s together in the sign-off's bench check of
+the RTL of commit 0466897 on a quiet machine and 34 s under load. With ``+test=pending_wait`` the ten runs took 42 s
+at commit 9511c36, with another sign-off run loading the machine (load average 12 on 15 cores). The check passed
+with a note that its limit of 40 s was exceeded. ``+test=pending_wait`` took 2.6 s of the 42.
 
 ==============================  ===========================================================  ===========
 Plusargs                        Content                                                      Cycles
@@ -109,6 +113,10 @@ Plusargs                        Content                                         
 ``+test=deep``                  n = 8, S = 1, L = 4, the deepest tree at S = 1 within the    30,000
                                 time; node (7, 0) must leave while rows are still taken,
                                 so merger jobs at levels up to 7 meet chunks in progress
+``+test=pending_wait``          n = 6, S = 2, L = 4, with ``node_ready`` low for 1,000       17,000
+                                cycles after START, then high one cycle in 350 until the
+                                first pending-word wait shows, then high. Fails when no
+                                wait shows (see Pending words)
 ==============================  ===========================================================  ===========
 
 The minimum reset length is the larger of 16 ``clk_core`` and 4 ``clk_reg`` periods (16 ns in func), as the
@@ -126,6 +134,44 @@ The workload runs print ``FIGURE cycles_per_permutation`` as the Interface page'
 It is measured from the transfer of the (N/4)-th level-0 node to that of the (3N/4)-th, with the cycles divided by
 (N/2) (L/4 + 1). Both runs fail above the specification's 36 cycles. The workload run also gives the activity for
 power.
+
+Pending words
+-------------
+
+A node below level S is looked up in its core's pending memory, at the word of its level and pair (Specification,
+Contexts and phases). The word is free, holds the node's sibling, or holds another pair, and in the last case the
+context waits and tries again. The bench follows the 32 in-chunk words of every core from the nodes that it takes.
+A node (l, i) with l < S comes from chunk i >> (S - l), so from core (i >> (S - l)) mod 6. A core serves its
+finishing contexts one at a time and sends each node out before the lookup, and its nodes keep their order to the
+port, so the order in which the bench takes a core's nodes is the order of that core's lookups:
+
+================================  ================================
+Word at the lookup                Outcome
+================================  ================================
+free                              stored, the word holds the pair
+holds the sibling                 matched, the word is free
+holds another pair                the context waits
+================================  ================================
+
+A job's word write from the spine takes the memory ahead of a lookup, which then waits a cycle. The bench therefore
+stops following the words at the tree's first merger job, which forms when the second node of a pair at a level
+S <= l < n is taken. It also stops following a core at the core's first wait, because the retry that ends the wait
+does not show at the port. At every wait that it sees, the pair in the word must be older than the waiting node's
+pair, or the run fails.
+
+``+test=pending_wait`` fails unless a wait shows. In core 0, leaf 48 of chunk 12 waits for the word held by pair 12
+of chunk 6. The wait begins about 3,300 cycles after START and shows at the port about 2,500 cycles later. With
+1,000 cycles of hold, periods of 330, 350 and 380 cycles gave the wait, and 420 and 500 did not. Seeds 1 to 6, which
+move the register clock and so the start, gave the same wait within 8 cycles.
+
+The tracking was compared with the compression unit's own wait condition, counted in each core by a copy of the bench
+that reads the cores' signals and is not part of the project. In 63 runs of the search for these settings (n = 5
+and 6, S = 2), each of the 20 waits that the bench reported was a wait that the core had before the first merger
+job. The bench misses a wait whose node leaves after the first job, which was the case for most waits in cores 1
+to 3.
+
+The check was seen to fail. ``+ready_period=300`` and ``+ready_period=500`` give no wait before the first job, and
+the run fails with "no context waited for its pending word before the first merger job" after a correct tree.
 
 Coverage and mutants
 --------------------
@@ -182,10 +228,15 @@ variants (partition, control)                     instead of in turn. Each still
                                                   the distributor that counts it is in reset too.
 ================================================  ==============================================================
 
-Not reached by any run: the pending-word wait (a context that finds its pending word held by an older pair,
-assertion ``wait_on_older_pair``), and a core with all eight job credits in use. Trees n = 5 to 7 with S = 1 to 3
-and ``node_ready`` high in 3 to 6 % of cycles did not reach the wait either, and no run holds more than one waiting
-job per core.
+Not reached by any run: a core with all eight job credits in use. A credit is in use from the job's dispatch until
+both its words are read into a context, and merger jobs take free contexts ahead of rows. The state thus needs a
+core whose four contexts stay busy while eight jobs are dealt to it. Jobs are dealt in turn to every core with
+credit, so at least 43 jobs must form meanwhile. A core whose contexts stay busy starts none of the rows of its next chunk,
+and that chunk holds the 16-chunk window, or no further chunk arrives at all. Only the pairs of about 16 chunks and
+the levels above them are then left to form jobs. This is not proved. In the copy of the bench that reads the
+distributor's credit counts, 24 traffic patterns reached at most two credits in use in one core: trees n = 6 to 10
+with S = 1 to 3 and L = 4 to 128, with ``node_ready`` always high, high in 10 % of cycles at random, or high for 1 to
+100 cycles in every 7 to 2,100.
 
 Readings of the Interface page
 ------------------------------

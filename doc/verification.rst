@@ -170,15 +170,18 @@ and 6, S = 2), each of the 20 waits that the bench reported was a wait that the 
 job. The bench misses a wait whose node leaves after the first job, which was the case for most waits in cores 1
 to 3.
 
-The check was seen to fail. ``+ready_period=300`` and ``+ready_period=500`` give no wait before the first job, and
-the run fails with "no context waited for its pending word before the first merger job" after a correct tree.
+Both checks were seen to fail. ``+ready_period=300`` and ``+ready_period=500`` give no wait before the first job, and
+the run fails with "no context waited for its pending word before the first merger job" after a correct tree. With
+the age comparison inverted in a copy of the bench, the run fails at the wait of node (0, 48).
 
 Coverage and mutants
 --------------------
 
-The sign-off's coverage and mutant checks were run with the nine runs above on the RTL of commit 0466897 with this bench
-(``signoff run signoff/corowa_mtb.toml --only coverage`` and ``--only mutants``, the same for
-``signoff/mtb_core.toml``, default draw). The partition is judged as ``dut.u_core0`` of the same bench.
+The sign-off's coverage and mutant checks were run with the nine runs before ``+test=pending_wait`` on the RTL of
+commit 0466897 (``signoff run signoff/corowa_mtb.toml --only coverage`` and ``--only mutants``, the same for
+``signoff/mtb_core.toml``, default draw). The partition is judged as ``dut.u_core0`` of the same bench. Both checks
+were run again with all ten runs at commit 9511c36, at both levels. They gave the figures below again, with the same
+unreached lines and survivors, and no mutant was first caught by ``+test=pending_wait``.
 
 ============  ======  ========  =================  =================
 Design        Lines   Branches  Mutants, all       Mutants, control
@@ -212,11 +215,14 @@ valid and level (top)                             The listed runs reach at most 
                                                   row can steer them.
 ``u_pending`` address bit 1 inverted at every     The words are only permuted inside the macro. The sign-off sets
 access (top, core 4)                              such a mutant aside on smaller designs.
-``row_distributor``, job credit of core 3 never   The distributor would send a ninth job only while eight wait in
-falls (top, control)                              core 3. Jobs go into free contexts ahead of rows, and no short
-                                                  tree keeps all four contexts of a core busy that long.
-``row_distributor``, round robin stuck on the     Only the core that runs each job changes, and the interface
-highest core with credit (top, control)           leaves the order of nodes free.
+``row_distributor``, bit 0 of core 3's job       The count that the distributor reads for core 3 then never
+credit inverted (top, control)                    reaches zero. The mutant shows only when a ninth job is dealt
+                                                  to core 3 while eight wait there, which needs all eight credits
+                                                  in use (see below).
+``row_distributor``, the round robin's term for   This is one of the unrolled comparisons. Core 1 is chosen
+core 1 at the second place in turn stuck at 1     instead of the right core only when the next core in turn has
+(top, control)                                    no job credit, which no run reaches, and then only the core
+                                                  that runs the job changes.
 ``u_pending`` write enable stuck at 1             A read also writes the current node into the word it reads.
 (partition)                                       The macro returns the old word, and the word read is never
                                                   read again before it is rewritten (a sibling's word is freed,
@@ -231,12 +237,12 @@ variants (partition, control)                     instead of in turn. Each still
 Not reached by any run: a core with all eight job credits in use. A credit is in use from the job's dispatch until
 both its words are read into a context, and merger jobs take free contexts ahead of rows. The state thus needs a
 core whose four contexts stay busy while eight jobs are dealt to it. Jobs are dealt in turn to every core with
-credit, so at least 43 jobs must form meanwhile. A core whose contexts stay busy starts none of the rows of its next chunk,
-and that chunk holds the 16-chunk window, or no further chunk arrives at all. Only the pairs of about 16 chunks and
-the levels above them are then left to form jobs. This is not proved. In the copy of the bench that reads the
-distributor's credit counts, 24 traffic patterns reached at most two credits in use in one core: trees n = 6 to 10
-with S = 1 to 3 and L = 4 to 128, with ``node_ready`` always high, high in 10 % of cycles at random, or high for 1 to
-100 cycles in every 7 to 2,100.
+credit, so at least 43 jobs must form meanwhile. A core whose contexts stay busy starts none of the rows of its next
+chunk, and that chunk holds the 16-chunk window, or no further chunk arrives at all. Only the pairs of about 16
+chunks and the levels above them are then left to form jobs. This is not proved. In the copy of the bench that reads
+the distributor's credit counts, 23 traffic patterns reached at most two credits in use in one core: trees n = 6 to
+10 with S = 1 to 3 and L = 4 to 128, with ``node_ready`` always high, high in 10 % of cycles at random, or high for
+1 to 100 cycles in every 7 to 2,100.
 
 Readings of the Interface page
 ------------------------------

@@ -65,9 +65,10 @@ Runs
 Each run loads the 86 constants at least once, which costs about 5,300 ``clk_core`` cycles. Cycle counts below are
 those of the current RTL. One ``clk_core`` cycle of the whole block takes 130 to 220 us to simulate in Verilator on
 the project's machine, depending on its load. The first nine runs took 24 s together in the sign-off's bench check of
-the RTL of commit 0466897 on a quiet machine and 34 s under load. With ``+test=pending_wait`` the ten runs took 42 s
-at commit 9511c36, with another sign-off run loading the machine (load average 12 on 15 cores). The check passed
-with a note that its limit of 40 s was exceeded. ``+test=pending_wait`` took 2.6 s of the 42.
+the RTL of commit 0466897 on a quiet machine and 34 s under load. With ``+test=pending_wait`` the ten runs took 35 s
+(2.2 s of them in ``+test=pending_wait``) at commit 8d0df56 with a load average of 4 on the 15 cores, and 42 s at
+commit 9511c36 with a load average of 12. The second check passed with a note that its limit of 40 s was exceeded.
+Both commits have the same bench and RTL.
 
 ==============================  ===========================================================  ===========
 Plusargs                        Content                                                      Cycles

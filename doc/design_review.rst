@@ -59,9 +59,9 @@ Second review
 ID     Severity  Failing case                                Fix                                         Covered by
 =====  ========  ==========================================  ==========================================  ===========================================
 R2-1   serious   The plan did not say which unit gets a      A digest whose sibling is pending is        ``test=backpressure`` (node_ready
-                 free context. After a node-stream stall,    compressed at once on the context that      stalls); assertion on the pending map
-                 four leaves could hold every context with   holds it, so it needs no free context and
-                 digests that had no pending word, while     no pending word. Only unmatched digests
+                 free context. After a node-stream stall,    compressed at once on the context that      stalls); ``test=pending_wait`` (a context
+                 four leaves could hold every context with   holds it, so it needs no free context and   waits for its pending word and the tree
+                 digests that had no pending word, while     no pending word. Only unmatched digests     completes); assertion on the pending map
                  the pairs that would free the words         are stored. Finishing contexts are served
                  needed a context: the core hung.            one a cycle, so siblings cannot miss each
                                                              other.

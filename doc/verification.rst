@@ -216,7 +216,7 @@ valid and level (top)                             The listed runs reach at most 
                                                   row can steer them.
 ``u_pending`` address bit 1 inverted at every     The words are only permuted inside the macro. The sign-off sets
 access (top, core 4)                              such a mutant aside on smaller designs.
-``row_distributor``, bit 0 of core 3's job       The count that the distributor reads for core 3 then never
+``row_distributor``, bit 0 of core 3's job        The count that the distributor reads for core 3 then never
 credit inverted (top, control)                    reaches zero. The mutant shows only when a ninth job is dealt
                                                   to core 3 while eight wait there, which needs all eight credits
                                                   in use (see below).

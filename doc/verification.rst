@@ -173,7 +173,8 @@ to 3.
 
 Both checks were seen to fail. ``+ready_period=300`` and ``+ready_period=500`` give no wait before the first job, and
 the run fails with "no context waited for its pending word before the first merger job" after a correct tree. With
-the age comparison inverted in a copy of the bench, the run fails at the wait of node (0, 48).
+the age comparison inverted in a copy of the bench, the run fails at the wait of node (0, 48). The four-state
+simulator gives the same wait at 9,772.5 ns and the same failure with the comparison inverted.
 
 Coverage and mutants
 --------------------

@@ -242,9 +242,9 @@ core whose four contexts stay busy while eight jobs are dealt to it. Jobs are de
 credit, so at least 43 jobs must form meanwhile. A core whose contexts stay busy starts none of the rows of its next
 chunk, and that chunk holds the 16-chunk window, or no further chunk arrives at all. Only the pairs of about 16
 chunks and the levels above them are then left to form jobs. This is not proved. In the copy of the bench that reads
-the distributor's credit counts, 23 traffic patterns reached at most two credits in use in one core: trees n = 6 to
-10 with S = 1 to 3 and L = 4 to 128, with ``node_ready`` always high, high in 10 % of cycles at random, or high for
-1 to 100 cycles in every 7 to 2,100.
+the distributor's credit counts, 29 traffic patterns reached at most two credits in use in one core: trees n = 6 to
+10 with S = 1 to 3 and L = 4 to 128, rows offered in every cycle or in 20 to 70 % of cycles at random, and
+``node_ready`` always high, high in 10 % of cycles at random, or high for 1 to 300 cycles in every 7 to 4,300.
 
 Readings of the Interface page
 ------------------------------

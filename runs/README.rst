@@ -31,6 +31,8 @@ corowa_mtb, tap stage (trial)           ``corowa_mtb-clock-taps.rst``        fin
 corowa_mtb, strip 40 um, tap stage      ``corowa_mtb-clock-taps.rst``        final           +6.3      0         +6.3     0             0    9,503
 mtb_core, second whole sign-off         ``mtb_core-signoff-2.rst``           sign-off        +39.5     -         +6.3     -             0    -
 corowa_mtb, first whole sign-off        ``corowa_mtb-signoff-1.rst``         sign-off        +11.2     -         +5.4     -             -    -
+corowa_mtb, input buffers by the ports  ``corowa_mtb-west-end.rst``          final           +5.1      0         +7.0     0             0    9,608
+corowa_mtb, second whole sign-off       ``corowa_mtb-signoff-2.rst``         sign-off        +23.2     -         +7.3     -             0    9,612
 ======================================  ===================================  ==============  ========  ========  =======  ============  ===  ==========
 
 A dash is a figure that the run did not reach or that was not kept.

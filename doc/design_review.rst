@@ -115,4 +115,10 @@ L-4    minor     The scan hop from ``u_core1`` to            False path through 
 L-5    minor     Each memory clock buffer and the net it     The nets are named ``NAME_clock_net_K``.    sign-off ``rtl``, ``equiv``, ``power``,
                  drove had one name, so the netlist could                                                ``ir`` and ``parasitics``
                  not be read by the sign-off's checks.
+L-6    minor     44 of the top's input ports reached logic   After the placement repairs, a buffer       sign-off ``electrical``
+                 with no buffer between.                     behind each input that still reaches
+                                                             logic, placed by its port.
+L-7    moderate  The stacked vias from the top's M5 straps   Open. A stack of at most four rows at 78    sign-off ``drc`` and ``ir``
+                 to M8 draw M6 1.6 um tall and V6 cuts 34    nm cured the DRC but raised IR drop to
+                 nm apart (24,229 DRC markers).              2.48%; more via area is needed.
 =====  ========  ==========================================  ==========================================  ===========================================

@@ -6,9 +6,8 @@ of commit c4d8aa7 (RTL of commit e8df81b), which puts a buffer behind each input
 pending list and nine-run testbench of commit 36657d3. The partition was read through its routed views and GDS.
 It started at 11:22 and took 170 minutes; the DRC deck over 476 windows and the routing check took most of it.
 
-The layout was built with 4 threads up to global routing and 5 after it. The flow's results depend on the thread
-count, and ``make`` at its default of 8 gives a different layout of the same netlist, so this run judged a layout
-that the committed Makefile does not rebuild exactly.
+The layout was built with 4 threads up to global routing and 5 after it. A clean checkout's CI run of commit
+017ffb3, at the Makefile's default of 8 threads, rebuilt the same final DEF byte for byte.
 
 The verdict was ``SIGNOFF FAIL``: 27 checks passed and two failed, drc and levels. The first whole run's electrical
 miss, 44 ports without a buffer, is gone.

@@ -66,8 +66,8 @@ Each run loads the 86 constants at least once, which costs about 5,300 ``clk_cor
 those of the current RTL. One ``clk_core`` cycle of the whole block takes 130 to 220 us to simulate in Verilator on
 the project's machine, depending on its load. The first nine runs took 24 s together in the sign-off's bench check of
 the RTL of commit 0466897 on a quiet machine and 34 s under load. With ``+test=pending_wait`` the ten runs took 35 s
-(2.2 s of them in ``+test=pending_wait``) at commit 8d0df56 with a load average of 4 on the 15 cores, and 42 s at
-commit 9511c36 with a load average of 12. The second check passed with a note that its limit of 40 s was exceeded.
+(2.2 s of them in ``+test=pending_wait``) at commit 00f1474 with a load average of 4 on the 15 cores, and 42 s at
+commit 3794d7d with a load average of 12. The second check passed with a note that its limit of 40 s was exceeded.
 Both commits have the same bench and RTL.
 
 ==============================  ===========================================================  ===========
@@ -182,7 +182,7 @@ Coverage and mutants
 The sign-off's coverage and mutant checks were run with the nine runs before ``+test=pending_wait`` on the RTL of
 commit 0466897 (``signoff run signoff/corowa_mtb.toml --only coverage`` and ``--only mutants``, the same for
 ``signoff/mtb_core.toml``, default draw). The partition is judged as ``dut.u_core0`` of the same bench. Both checks
-were run again with all ten runs at commit 9511c36, at both levels. They gave the figures below again, with the same
+were run again with all ten runs at commit 3794d7d, at both levels. They gave the figures below again, with the same
 unreached lines and survivors, and no mutant was first caught by ``+test=pending_wait``.
 
 ============  ======  ========  =================  =================

@@ -33,6 +33,7 @@ mtb_core, second whole sign-off         ``mtb_core-signoff-2.rst``           sig
 corowa_mtb, first whole sign-off        ``corowa_mtb-signoff-1.rst``         sign-off        +11.2     -         +5.4     -             -    -
 corowa_mtb, input buffers by the ports  ``corowa_mtb-west-end.rst``          final           +5.1      0         +7.0     0             0    9,608
 corowa_mtb, second whole sign-off       ``corowa_mtb-signoff-2.rst``         sign-off        +23.2     -         +7.3     -             0    9,612
+mtb_core, third whole sign-off          ``mtb_core-signoff-3.rst``           sign-off        +39.5     -         +6.3     -             0    12,734
 corowa_mtb, grid vias at 78 nm (trial)  ``corowa_mtb-grid-vias.rst``        final           +3.6      0         +6.7     0             0    9,252
 ======================================  ===================================  ==============  ========  ========  =======  ============  ===  ==========
 

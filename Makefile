@@ -171,14 +171,15 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD_DIR)/%/place.odb
 
 early-corowa_mtb: abstract-mtb_core
 
-# the whole sign-off, one level at a time, the partition first
+# the whole sign-off, one level at a time, the partition first; SIGNOFF_JOBS checks side by side
+SIGNOFF_JOBS ?= 4
 signoff: signoff-mtb_core signoff-corowa_mtb
 
 signoff-mtb_core: gds-mtb_core
-	$(SIGNOFF) signoff/mtb_core.toml -j 4
+	$(SIGNOFF) signoff/mtb_core.toml -j $(SIGNOFF_JOBS)
 
 signoff-corowa_mtb: gds-corowa_mtb abstract-mtb_core
-	$(SIGNOFF) signoff/corowa_mtb.toml -j 4
+	$(SIGNOFF) signoff/corowa_mtb.toml -j $(SIGNOFF_JOBS)
 
 include tests/tests.mk
 include tests/reset/reset.mk

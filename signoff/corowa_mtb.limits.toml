@@ -58,3 +58,8 @@ output_pct = [0.0, 40.0]
 [[goal]]
 figure = "bench_cycles_per_permutation"
 max = 36
+
+# outline at RTL freeze: 1,315.170 x 170.100 um, six partitions at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 223720

@@ -25,3 +25,8 @@ name = ["clk_core"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: 195.858 x 119.880 um, 62% of the rows that the memories leave
+[[goal]]
+figure = "die_area_um2"
+max = 23480

@@ -32,8 +32,10 @@ foreach core $cores {
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance 25 \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
-# Power: rails on M1 and M2, M5 straps over the top's own cells, M7 straps over everything, and an
-# M8 and M9 mesh with the supply pins on M9. The partitions join the M7 straps from their M6 pins.
+# Power: rails on M1 and M2, M5 and M6 straps over the top's own cells, M7 straps over everything,
+# and an M8 and M9 mesh with the supply pins on M9. The partitions join the M7 straps from their M6
+# pins. The top's cells are fed from M7 through the M6 straps; a stack from M5 straight to M8 draws
+# M6 as tall as the M8 strap, past the M6 width limit, and V6 cuts closer than their spacing rule.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -41,13 +43,15 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name top -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.288 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -macro -cells mtb_core -halo [list $halo_x $halo_y $halo_x $halo_y]

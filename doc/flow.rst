@@ -97,6 +97,8 @@ File                                      Contents
 ``flow/flat.mk``                          the targets of flat timing, clock reports and floorplan figures
 ``flow/flat_design.tcl``                  reading a level, or the flat design, from the final netlists and SPEF
 ``flow/flat.tcl``                         flat timing, one mode and one corner a session
+``flow/flat_reference.tcl``               the top's reference registers of the port budgets, for flat timing
+``flow/flat_ports.tcl``                   the SDC's port delays with a reference pin, kept and replaced
 ``flow/clock_report.tcl``                 clock insertion, skew, taps and memories, one level and corner a session
 ``scripts/floorplan_figures.py``          utilization, gaps between blocks and SLVT share from the final DEFs
 ``scripts/check_flat.py``                 the check of the flat figures against the bounds and ``signoff/pending``
@@ -351,6 +353,14 @@ The SDC of the mode is read after the parasitics, so the mean clock arrival that
 of the extracted tree. Each session takes one mode and one corner (``MODE``, ``CORNER``), about 1.5 minutes
 and 3 GB on 3 threads.
 
+The port budgets count from the clock at the block's boundary, as the top's own constraints set it: the SDC
+takes the register nearest the mean clock arrival of the registers that it sees. With the partition as its view
+the top sees only its own registers, but flat the SDC would see the partitions' 68,000 registers as well and take
+one of those. So ``flow/flat_reference.tcl`` first reads the top with the partition's view in the same mode and
+corner, and writes the reference register of each clock to ``build/flat/reference_MODE_CORNER.txt``.
+``flow/flat.tcl`` then reads the SDC with that register in place of its own choice (``flow/flat_ports.tcl``),
+and fails if a clock has none.
+
 A session writes ``build/flat/flat_MODE_CORNER.txt`` and, in ``flat_MODE_CORNER.rpt``, the worst paths and
 then those through the partitions' pins. Paths are counted in four classes, and a path may be in two:
 
@@ -395,10 +405,11 @@ Two setup misses at SS in the functional mode are seen flat only. The scan conne
 ``scan_out[3]`` to ``u_core2``'s ``scan_in[3]``, timed at 909 ps since the scan input of a flop is timed in
 the functional mode too, meets by 0.03 ps with the partition's view and misses by 7.17 ps flat (endpoint
 ``u_core2/u_compress_unit.entry_tag[31][1]``, input SI). Seven ``node_data`` outputs miss by up to 29.00 ps
-flat, with the same arrival as at the top alone (999.46 ps at ``node_data[181]``): the port budgets are taken
-against the register nearest the mean arrival, and flat that register lies inside a partition, with less
-clock path in common with the output registers. The same outputs read -22.82 ps at the top alone when the SDC
-is read before the SPEF, so their slack rests on which register is taken as the reference.
+flat, with the same arrival as at the top alone (999.46 ps at ``node_data[181]``): the port budgets were then
+taken against the register nearest the mean arrival of all registers, and flat that register lay inside a
+partition, with less clock path in common with the output registers. The same outputs read -22.82 ps at the
+top alone when the SDC is read before the SPEF, so their slack rests on which register is taken as the
+reference. Flat timing now takes the top's own reference register (see above).
 
 Four nets read without parasitics on their top part: ``u_core5``'s ``scan_out[0]`` to ``scan_out[3]`` to their
 buffers at the top. The top's SPEF names them ``scan_out[0]`` to ``scan_out[3]``, which in its netlist are the
@@ -548,8 +559,26 @@ five clock-pin buffers, added one in front of ``u_core3`` and resized one leaf b
 
 Flat timing in the functional mode at SS meets inside the partitions (+28.1), between top registers (+8.4) and
 across the partitions' pins (+7.5); hold flat is +18.4 at SS and +6.3 at FF. The node outputs read -26.4 flat
-against +6.3 at the top alone, because flat the SDC's port budgets are taken against a partition's register (see
-Flat timing); that figure stands in ``signoff/pending``.
+against +6.3 at the top alone, because flat the SDC's port budgets were taken against a partition's register (see
+Flat timing).
+
+``make check-flat`` on the final layouts of commit c4d8aa7's flow, with the top's reference register flat (on 2
+threads, two sessions side by side), passes. Worst slack in ps:
+
+=========================  ===========  ===========  ===========  ===========
+Figure                     func SS      func FF      shift SS     shift FF
+=========================  ===========  ===========  ===========  ===========
+setup, all paths           +1.61        +192.25      +203.61      +551.26
+setup, ports               +1.61        +192.25      +885.03      +894.46
+setup, boundary            +35.42       +443.23      +5,395.66    +5,672.78
+setup, partition           +28.10       +327.11      +9,119.10    +9,418.11
+setup, top                 +46.44       +403.25      +203.61      +551.26
+hold, all paths            +20.04       +6.31        +20.04       +6.31
+=========================  ===========  ===========  ===========  ===========
+
+The node outputs now read +1.61 flat at SS, against -26.62 with the partitions' register and +1.60 in the top's
+own check (``node_data[24]``). The top alone takes ``u_merger.entry_pair[203]`` at SS and
+``u_merger.entry_digest[5603]`` at FF for ``clk_core``.
 
 A run of the partition from its floorplan and of the top from synthesis takes about 35 minutes on 6 threads, and
 the partition rebuilt so gave the same DEF, byte for byte apart from its header, as the run before it.

@@ -18,7 +18,11 @@ check-flat: $(FLAT_TIMING) $(CLOCK_REPORTS) $(FLAT)/floorplan.txt
 
 $(FLAT)/flat_%.inputs: FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ flow/flat.tcl tools/sdc_messages.tcl $(FLAT_SOURCES)
+	@$(STAMP) $@ flow/flat.tcl flow/flat_ports.tcl tools/sdc_messages.tcl $(FLAT_SOURCES)
+
+$(FLAT)/reference_%.inputs: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/flat_reference.tcl flow/flat_ports.tcl $(FLAT_SOURCES)
 
 $(FLAT)/clock_%.inputs: FORCE
 	@mkdir -p $(@D)
@@ -28,8 +32,13 @@ $(FLAT)/floorplan_figures.inputs: FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ scripts/floorplan_figures.py scripts/check_floorplan.py
 
+# the top's reference registers of the port budgets, with the partition's view, for flat timing
+$(FLAT)/reference_%.txt: $(FLAT)/reference_%.inputs $(FINAL_LAYOUTS) $(VIEWS)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(PIN) $(ROUTER) flow/flat_reference.tcl \
+	  > $(FLAT)/reference_$*.log 2>&1
+
 # one mode and one corner a session, named flat_MODE_CORNER
-$(FLAT)/flat_%.txt: $(FLAT)/flat_%.inputs $(FINAL_LAYOUTS)
+$(FLAT)/flat_%.txt: $(FLAT)/flat_%.inputs $(FLAT)/reference_%.txt $(FINAL_LAYOUTS)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(PIN) $(ROUTER) flow/flat.tcl \
 	  > $(FLAT)/flat_$*.log 2>&1
 

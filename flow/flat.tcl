@@ -1,11 +1,32 @@
 source flow/flat_design.tcl
+source flow/flat_ports.tcl
 source tools/sdc_messages.tcl
 
 # one mode and one corner a session
 set mode $::env(MODE)
 set corner $::env(CORNER)
 read_level flat $corner
-set messages [read_constraints flat $mode]
+
+# The SDC counts the port budgets from the register nearest the mean clock arrival of the registers
+# that it sees, which flat are mostly the partitions'. The top's own timing sees only its own
+# registers, so flat takes the register that the top takes (flow/flat_reference.tcl).
+set handle [open $flat_dir/reference_${mode}_$corner.txt]
+foreach line [split [string trim [read $handle]] \n] {
+  lassign $line clock name
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "reference pin $name of $clock not found"
+  }
+  dict set reference_pins $clock $pin
+}
+close $handle
+set messages [read_referenced_constraints flat $mode]
+dict for {clock name} [taken_references] {
+  if {![dict exists $reference_pins $clock]} {
+    error "no reference pin of the top for $clock"
+  }
+  puts "port budgets of $clock against $name"
+}
 
 set missing [unannotated_nets]
 puts "nets without parasitics: [llength $missing] $missing"

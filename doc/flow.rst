@@ -300,6 +300,16 @@ router's patches, and then the SPEF and ``final.rpt``. ``flow/check.tcl`` reads 
 mode's SDC in a session of its own and the SPEF, and writes ``checks_MODE.txt``: constraints that match nothing
 (the SDC's warnings), unconstrained endpoints (``check_setup``) and the worst setup and hold slack at SS and FF.
 
+The check times outputs as sign-off does. The SDC gives port delays against a reference register (the one
+nearest the mean clock arrival). Sign-off's timer counts an output's delay from that register's late clock
+arrival for setup and its early arrival for hold, with no credit for the clock path that it shares with the
+launching register. The router's timer takes the early arrival with that credit for setup, and the late one
+less the credit for hold, which read the top's ``node_data`` outputs 24 ps short of sign-off at SS. So the
+check keeps the SDC's output delays that have a reference pin and, at each corner, sets them again against
+the ideal clock edge, less the reference register's arrival at that corner. Inputs need no such step, since
+both timers take the launch at the reference register's late arrival for setup and its early one for hold.
+The comparison with the top's sign-off is recorded in ``runs/corowa_mtb-correlation.rst``.
+
 ``scripts/check_flow.py`` reads these files and the global-route log of each level and fails on overflow, any
 figure above 0, SLVT over 28%, or a negative slack, unless ``signoff/pending`` lists the item, and on a missing
 or unread file. Its items are named ``flow/LEVEL/ITEM`` and ``flow/LEVEL/MODE/ITEM`` (keys without a colon, so
@@ -359,7 +369,9 @@ the top sees only its own registers, but flat the SDC would see the partitions' 
 one of those. So ``flow/flat_reference.tcl`` first reads the top with the partition's view in the same mode and
 corner, and writes the reference register of each clock to ``build/flat/reference_MODE_CORNER.txt``.
 ``flow/flat.tcl`` then reads the SDC with that register in place of its own choice (``flow/flat_ports.tcl``),
-and fails if a clock has none.
+and fails if a clock has none. Output delays are then set again against the ideal clock edge, less the
+reference register's late arrival for setup and its early arrival for hold, as sign-off times them (see
+Final stage and checks).
 
 A session writes ``build/flat/flat_MODE_CORNER.txt`` and, in ``flat_MODE_CORNER.rpt``, the worst paths and
 then those through the partitions' pins. Paths are counted in four classes, and a path may be in two:
@@ -562,23 +574,24 @@ across the partitions' pins (+7.5); hold flat is +18.4 at SS and +6.3 at FF. The
 against +6.3 at the top alone, because flat the SDC's port budgets were taken against a partition's register (see
 Flat timing).
 
-``make check-flat`` on the final layouts of commit c4d8aa7's flow, with the top's reference register flat (on 2
-threads, two sessions side by side), passes. Worst slack in ps:
+``make check-flat`` on the final layouts of commit c4d8aa7's flow, with the top's reference register flat and
+the outputs timed as sign-off times them (on 2 threads, two sessions side by side), passes. Worst slack in ps:
 
 =========================  ===========  ===========  ===========  ===========
 Figure                     func SS      func FF      shift SS     shift FF
 =========================  ===========  ===========  ===========  ===========
-setup, all paths           +1.61        +192.25      +203.61      +551.26
-setup, ports               +1.61        +192.25      +885.03      +894.46
+setup, all paths           +23.28       +205.34      +203.61      +551.26
+setup, ports               +23.28       +205.34      +885.03      +894.46
 setup, boundary            +35.42       +443.23      +5,395.66    +5,672.78
 setup, partition           +28.10       +327.11      +9,119.10    +9,418.11
 setup, top                 +46.44       +403.25      +203.61      +551.26
 hold, all paths            +20.04       +6.31        +20.04       +6.31
 =========================  ===========  ===========  ===========  ===========
 
-The node outputs now read +1.61 flat at SS, against -26.62 with the partitions' register and +1.60 in the top's
-own check (``node_data[24]``). The top alone takes ``u_merger.entry_pair[203]`` at SS and
-``u_merger.entry_digest[5603]`` at FF for ``clk_core``.
+``node_data[24]`` reads +25.74 flat at SS, against -26.62 with a partition's register as the reference, +1.61
+with the top's register and the router's own timing of outputs, +25.72 in the top's own check and +23.16 in
+sign-off. The worst port path flat is now the input ``row_valid`` to ``u_distributor.row_entry[83]``. The top
+alone takes ``u_merger.entry_pair[203]`` at SS and ``u_merger.entry_digest[5603]`` at FF for ``clk_core``.
 
 A run of the partition from its floorplan and of the top from synthesis takes about 35 minutes on 6 threads, and
 the partition rebuilt so gave the same DEF, byte for byte apart from its header, as the run before it.

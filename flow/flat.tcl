@@ -27,6 +27,7 @@ dict for {clock name} [taken_references] {
   }
   puts "port budgets of $clock against $name"
 }
+time_referenced_outputs
 
 set missing [unannotated_nets]
 puts "nets without parasitics: [llength $missing] $missing"

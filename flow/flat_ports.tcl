@@ -45,3 +45,36 @@ proc taken_references {} {
   }
   return $taken
 }
+
+# Sign-off times an output against the reference pin's own clock arrival, the late one for setup and
+# the early one for hold, with no credit for the clock path that the two share, where the router's
+# timer takes the early one with that credit for setup and the late one for hold. So the output
+# delays are set again against the ideal clock edge, less the reference pin's arrival; hold first,
+# so that the early value never lies above the late one.
+proc time_referenced_outputs {} {
+  global referenced_delays
+  set names {-rise -fall -max -min -clock_fall -source_latency_included -network_latency_included -add_delay}
+  foreach side {min max} {
+    foreach call $referenced_delays {
+      lassign $call command words
+      if {$command ne "set_output_delay"} continue
+      array unset keys
+      array set flags [concat {*}[lmap name $names { list $name 0 }]]
+      sta::parse_key_args set_output_delay words keys {-clock -reference_pin} flags $names
+      if {$flags(-clock_fall) || $flags(-add_delay)} {
+        error "no timing again for set_output_delay [lindex $call 1]"
+      }
+      if {($side eq "min" && $flags(-max)) || ($side eq "max" && $flags(-min))} continue
+      lassign $words delay ports
+      set clock $keys(-clock)
+      set pin $keys(-reference_pin)
+      with_output_to_variable text {report_arrival -digits 6 $pin}
+      if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no $clock arrival at [get_full_name $pin]"
+      }
+      set edges [concat [expr {$flags(-rise) ? "-rise" : ""}] [expr {$flags(-fall) ? "-fall" : ""}]]
+      set arrival [expr {$side eq "min" ? $early : $late}]
+      set_output_delay {*}$edges -$side -clock $clock [expr {$delay - $arrival}] $ports
+    }
+  }
+}

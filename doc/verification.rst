@@ -416,6 +416,28 @@ reset alone is not run here. Resets shorter than the minimum were run by hand wi
 ``no_rows_beyond_slots`` fails after a partition reset of one cycle (not after two) and, at the top, in
 ``u_core4`` and ``u_core5`` after 2 ns of ``rst_core_n``.
 
+Flat timing check
+-----------------
+
+``make check-flat`` times the top with the six partitions as netlists and judges the figures with
+``scripts/check_flat.py`` (see the flow document, Flat timing). The check was seen to fail on bad inputs, each
+given to it in a copy of ``build/flat`` from the run of commit c4d8aa7's layouts that passes:
+
+==================================================================  ===================================================
+Bad input                                                           Result
+==================================================================  ===================================================
+``ports_setup_wns`` of ``flat_func_SS.txt`` set to -26.62           ``FAIL flat/func/SS/ports_setup_wns -26.62``, exit 1
+the line ``top_hold_wns`` taken out of ``flat_func_SS.txt``         ``FAIL ... unread: 'top_hold_wns'``, exit 1
+the old row ``flat/func/SS/ports_setup_wns`` back in the pending    ``FAIL ... listed in ..., but nothing under it
+list                                                                fails``, exit 1
+a reference file naming a register that does not exist              ``flow/flat.tcl`` stops with ``reference pin ...
+(``u_merger.entry_pair[9999]``)                                     not found``, exit 1
+==================================================================  ===================================================
+
+The first three were run as ``python3 scripts/check_flat.py --build COPY --pending LIST``, the last as
+``flow/flat.tcl`` in the router with ``BUILD_DIR`` pointing at a folder whose ``flat/reference_func_SS.txt``
+held the bad name.
+
 Running
 -------
 

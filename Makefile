@@ -61,7 +61,7 @@ $(BUILD_DIR)/%/gds.inputs: FORCE
 	@$(STAMP) $@ scripts/merge_gds.py
 
 $(BUILD_DIR)/%/image.inputs: FORCE
-	@$(STAMP) $@ scripts/layout_image.py scripts/merge_gds.py
+	@$(STAMP) $@ scripts/layout_image.py
 
 $(BUILD_DIR)/%/equivalence.inputs: FORCE
 	@$(STAMP) $@ tools/equivalence.tcl flow/platform.tcl $(RTL) $(wildcard models/*.v)
@@ -135,12 +135,17 @@ $(TOP)/final/corowa_mtb.gds: $(TOP)/final.odb $(TOP)/gds.inputs $(PARTITION)/fin
 	$(PIN) $(PYTHON_EXE) scripts/merge_gds.py --def $(TOP)/final/corowa_mtb.def --lef $(TOP)/final/lef.list \
 	  --block mtb_core=$(PARTITION)/final/mtb_core.gds --out $@ > $(TOP)/gds.log 2>&1
 
-# layout pictures for the documents, generated and committed
+# placement pictures for the documents, generated and committed; the top's holds the partition's
+# placement in each of its instances
 images: doc/mtb_core.png doc/corowa_mtb.png
 
-doc/%.png: $(BUILD_DIR)/%/final.odb $(BUILD_DIR)/%/image.inputs
-	$(PYTHON_EXE) scripts/layout_image.py --def $(BUILD_DIR)/$*/final/$*.def --lef $(BUILD_DIR)/$*/final/lef.list \
-	  --out $@ --command "make $@"
+doc/mtb_core.png: $(PARTITION)/final.odb $(PARTITION)/image.inputs
+	$(PYTHON_EXE) scripts/layout_image.py --def $(PARTITION)/final/mtb_core.def --lef $(PARTITION)/final/lef.list \
+	  --width 600 --columns 3 --out $@ --command "make $@"
+
+doc/corowa_mtb.png: $(TOP)/final.odb $(PARTITION)/final.odb $(TOP)/image.inputs
+	$(PYTHON_EXE) scripts/layout_image.py --def $(TOP)/final/corowa_mtb.def --lef $(TOP)/final/lef.list \
+	  --block mtb_core=$(PARTITION)/final/mtb_core.def,$(PARTITION)/final/lef.list --out $@ --command "make $@"
 
 # equivalence of each level's final netlist to the RTL
 $(foreach level,$(LEVELS),$(eval equivalence-$(level): $(BUILD_DIR)/$(level)/equivalence/pass))

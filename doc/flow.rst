@@ -54,7 +54,7 @@ Command                            Effect
 ``make abstract-mtb_core``         the partition's LEF and its three Liberty views
 ``make equivalence-LEVEL``         equivalence of the level's final netlist to the RTL
 ``make flow-ci``                   both levels through the final stage, ``scripts/check_flow.py``, then ``equivalence-*``
-``make images``                    ``doc/mtb_core.png`` and ``doc/corowa_mtb.png`` from the final DEFs
+``make images``                    ``doc/mtb_core.png`` and ``doc/corowa_mtb.png`` from the final DEFs' placement
 ``make check-floorplan``           ``scripts/check_floorplan.py`` on both placed DEFs
 ``make early-mtb_core``            ``signoff run signoff/mtb_core.toml --early`` on the placed DEF
 ``make flat-timing``               flat timing of the top in both modes at SS and FF, ``build/flat/flat_MODE_CORNER.*``
@@ -92,7 +92,7 @@ File                                      Contents
 ``scripts/check_floorplan.py``            the check of the placed design against the floorplan and scan targets
 ``scripts/check_flow.py``                 the check of the final layout of each level, for CI
 ``scripts/merge_gds.py``                  the GDS merge in KLayout
-``scripts/layout_image.py``               the layout pictures in ``doc/``
+``scripts/layout_image.py``               the placement pictures in ``doc/``
 ``scripts/stamp.py``                      the content stamps of the stages
 ``flow/flat.mk``                          the targets of flat timing, clock reports and floorplan figures
 ``flow/flat_design.tcl``                  reading a level, or the flat design, from the final netlists and SPEF
@@ -328,8 +328,16 @@ of the same names. The level's own pin shapes, on the pin datatype 251, are copi
 that a wire of the level above meets drawn metal wherever it meets the pin; the kit's deck reads datatype 0
 alone.
 
-``doc/mtb_core.png`` and ``doc/corowa_mtb.png`` are generated files: ``make images`` renders them from the final
-DEFs with ``scripts/layout_image.py``, and each carries that command in a PNG text chunk.
+``doc/mtb_core.png`` and ``doc/corowa_mtb.png`` are generated files: ``make images`` draws them from the
+placement in the final DEFs with ``scripts/layout_image.py``, and each carries that command in a PNG text chunk.
+Every cell is drawn as the box of its LEF size and coloured by its unit, which is read from the start of its
+instance name (``u_engine.g_lane`` is a lane, ``g_spine`` a spine stage, ``u_arbiter.g_stage`` a node merge
+stage). Clock and repair buffers, the partition's port flops and tie cells are grey, and fill and taps are left
+out. A cell is far smaller than a pixel (1.33 um in the top's picture), so each pixel takes the colour of the
+unit with the most cell area in it and stays white where cells cover less than 15% of it; the memories are
+drawn whole. The top's picture draws the partition's own DEF inside each of its six instances, at the
+instance's origin and orientation, and frames the die and the partitions. A legend below the die names the
+colours.
 
 Equivalence
 -----------

@@ -180,8 +180,12 @@ over the whole block, and an M8 and M9 mesh (1.6 um, 20 um pitch) with the suppl
 partitions' M6 pins join the M7 straps, with vias at a 0.078 um cut pitch, and M8 joins M9 at 0.114 um.
 Signals route on M2 to M7, clock trunks on M6 and M7.
 
-With the partition at its present width the outline is about 8.2:1, not the planned 6:1; the partition's cell
-area is 1.6 times the planned 7,500 um2.
+The outline is 1,315.170 x 170.100 um, about 7.7:1, against a planned 6:1 (about 950 x 160 um). The height is
+close to the plan's, and the width is not, because the partition holds more cells than the 52,000 of the plan: 80,099
+synthesized (1.54 times) and 89,812 routed, with 12,734 um2 of cell area against the planned 7,500 um2 (see
+Results). At the fixed height of 119.88 um and 62% utilization of the rows that the memories leave, that makes the
+partition 195.858 um wide instead of about 135 um, and the block 80 + 6 x (195.858 + 10) um long, rounded up to a
+whole site, instead of about 950 um.
 
 Scan
 ----

@@ -140,6 +140,11 @@ The power grid has M1 and M2 rails, M5 straps (0.12 um, 5.4 um pitch) and M6 str
 pitch), with the supply pins on M6. The memories' M4 rails join the M5 straps. Signals route on M2 to M6,
 clock trunks on M4 to M6.
 
+The placement of the routed partition, by unit (``make images``, see GDS and pictures):
+
+.. image:: mtb_core.png
+   :width: 600
+
 Top floorplan
 -------------
 

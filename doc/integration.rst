@@ -109,9 +109,9 @@ Scan
 
 The block has eight scan chains. In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. Chains 0 to 6
 belong to ``clk_core`` and chain 7 to ``clk_reg``, and chains 0 to 3 pass through the six partitions in order. Every
-scan flop has an inverting output, so a chain's output is the complement of its input wherever it holds an odd
-number of inversions. The lengths and the inversion of each chain are listed in the verification document (Scan
-chains). ``scan_en`` must be held at 0 in functional mode, where the timing views assume it.
+scan flop inverts the data that it shifts, and so do some of the buffers on the links, so whether a chain's
+output is inverted depends on the chain. The verification document (Scan chains) lists the length and the
+inversion of each chain. ``scan_en`` must be held at 0 in functional mode, where the timing views assume it.
 
 Power
 -----
@@ -182,14 +182,15 @@ Hand-off views
 --------------
 
 ``make views`` builds the views of both levels from their final databases. The chip needs those of
-``corowa_mtb``; the partition's are delivered beside them, for timing the block with its partitions as netlists.
+``corowa_mtb``, and the partition's are delivered beside them for timing the block with its partitions as
+netlists.
 
 ===============  =================================================================================================
 View             Contents
 ===============  =================================================================================================
 GDS              the whole layout: the kit's cells, the routing, the power grid and, in each of the six
-                 instances, the partition's layout. The memories have no layout in the kit and stay empty cells
-                 of their macros' names, to be replaced by the memory layouts at the chip level.
+                 instances, the partition's layout. The memories are the kit's models, which have no layout,
+                 and stay empty cells named after their macros.
 LEF abstract     outline, pins with their layers and shapes, supply straps on M9, and the obstruction of every
                  occupied layer
 Liberty          one library for each of SS, TT and FF, written one corner a session from the final database
@@ -213,7 +214,7 @@ FF       0.77 V   0 C
 =======  =======  ===========
 
 The corners are those of the kit's cell libraries, which ``flow/platform.tcl`` names. Setup and hold are signed
-off at SS and FF, and power and IR drop at TT. The memories have a typical view only, which is read at every
+off at SS and FF, and the power figures are taken at TT. The memories have a typical view only, which is read at every
 corner and timed with a 10% derate, so every figure of a path through a memory is an estimate.
 
 Revised revision

@@ -54,7 +54,7 @@ Command                            Effect
 ``make abstract-mtb_core``         the partition's LEF and its three Liberty views
 ``make equivalence-LEVEL``         equivalence of the level's final netlist to the RTL
 ``make flow-ci``                   both levels through the final stage, ``scripts/check_flow.py``, then ``equivalence-*``
-``make images``                    ``doc/mtb_core.png`` and ``doc/corowa_mtb.png`` from the final DEFs
+``make images``                    ``doc/mtb_core.png`` and ``doc/corowa_mtb.png`` from the final DEFs' placement
 ``make check-floorplan``           ``scripts/check_floorplan.py`` on both placed DEFs
 ``make early-mtb_core``            ``signoff run signoff/mtb_core.toml --early`` on the placed DEF
 ``make flat-timing``               flat timing of the top in both modes at SS and FF, ``build/flat/flat_MODE_CORNER.*``
@@ -92,7 +92,7 @@ File                                      Contents
 ``scripts/check_floorplan.py``            the check of the placed design against the floorplan and scan targets
 ``scripts/check_flow.py``                 the check of the final layout of each level, for CI
 ``scripts/merge_gds.py``                  the GDS merge in KLayout
-``scripts/layout_image.py``               the layout pictures in ``doc/``
+``scripts/layout_image.py``               the placement pictures in ``doc/``
 ``scripts/stamp.py``                      the content stamps of the stages
 ``flow/flat.mk``                          the targets of flat timing, clock reports and floorplan figures
 ``flow/flat_design.tcl``                  reading a level, or the flat design, from the final netlists and SPEF
@@ -142,6 +142,11 @@ The power grid has M1 and M2 rails, M5 straps (0.12 um, 5.4 um pitch) and M6 str
 pitch), with the supply pins on M6. The memories' M4 rails join the M5 straps. Signals route on M2 to M6,
 clock trunks on M4 to M6.
 
+The placement of the routed partition, by unit (``make images``, see GDS and pictures):
+
+.. image:: mtb_core.png
+   :width: 600
+
 Top floorplan
 -------------
 
@@ -182,8 +187,12 @@ over the whole block, and an M8 and M9 mesh (1.6 um, 20 um pitch) with the suppl
 partitions' M6 pins join the M7 straps, with vias at a 0.078 um cut pitch, and M8 joins M9 at 0.114 um.
 Signals route on M2 to M7, clock trunks on M6 and M7.
 
-With the partition at its present width the outline is about 8.2:1, not the planned 6:1; the partition's cell
-area is 1.6 times the planned 7,500 um2.
+The outline is 1,315.170 x 170.100 um, about 7.7:1, against a planned 6:1 (about 950 x 160 um). The height is
+close to the plan's, and the width is not, because the partition holds more cells than the 52,000 of the plan: 80,099
+synthesized (1.54 times) and 89,812 routed, with 12,734 um2 of cell area against the planned 7,500 um2 (see
+Results). At the fixed height of 119.88 um and 62% utilization of the rows that the memories leave, that makes the
+partition 195.858 um wide instead of about 135 um, and the block 80 + 6 x (195.858 + 10) um long, rounded up to a
+whole site, instead of about 950 um.
 
 Scan
 ----
@@ -340,8 +349,16 @@ of the same names. The level's own pin shapes, on the pin datatype 251, are copi
 that a wire of the level above meets drawn metal wherever it meets the pin; the kit's deck reads datatype 0
 alone.
 
-``doc/mtb_core.png`` and ``doc/corowa_mtb.png`` are generated files: ``make images`` renders them from the final
-DEFs with ``scripts/layout_image.py``, and each carries that command in a PNG text chunk.
+``doc/mtb_core.png`` and ``doc/corowa_mtb.png`` are generated files: ``make images`` draws them from the
+placement in the final DEFs with ``scripts/layout_image.py``, and each carries that command in a PNG text chunk.
+Every cell is drawn as the box of its LEF size and coloured by its unit, which is read from the start of its
+instance name (``u_engine.g_lane`` is a lane, ``g_spine`` a spine stage, ``u_arbiter.g_stage`` a node merge
+stage). Clock and repair buffers, the partition's port flops and tie cells are grey, and fill and taps are left
+out. A cell is far smaller than a pixel (1.33 um in the top's picture), so each pixel takes the colour of the
+unit with the most cell area in it and stays white where cells cover less than 15% of it; the memories are
+drawn whole. The top's picture draws the partition's own DEF inside each of its six instances, at the
+instance's origin and orientation, and frames the die and the partitions. A legend below the die names the
+colours.
 
 Equivalence
 -----------

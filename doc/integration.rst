@@ -119,8 +119,8 @@ Power
 The supply pins are the M9 straps of the block's M8 and M9 mesh, 1.6 um wide at a 20 um pitch, which covers the
 whole block. VDD and VSS each have 66 straps on M9, running north to south from y = 0.531 um to 169.569 um, with the
 first VSS strap centred at x = 4.216 um and the first VDD strap at x = 7.416 um. The chip's grid must join every
-strap. Below the mesh the block has M7 straps (0.544 um at a 10.8 um pitch) over its whole area, M5 straps over
-the top's cells, and M1 and M2 rails. Each partition joins the M7 straps from its own M6 supply pins. The grid is
+strap. Below the mesh the block has M7 straps (0.544 um at a 10.8 um pitch) over its whole area, M5 and M6 straps
+over the top's cells, and M1 and M2 rails. Each partition joins the M7 straps from its own M6 supply pins. The grid is
 built by the top's floorplan script.
 
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add. It is counted from
@@ -147,7 +147,7 @@ M1, M2    cell pins and supply rails
 M2 to M6  signals inside the partitions, which block these layers over their whole area
 M2 to M7  signals of the top, of which only M7 crosses the partitions
 M6, M7    clock trunks of the top
-M5, M7    supply straps of the top, which reach the partitions' supply pins on M6
+M5 to M7  supply straps of the top; the M7 straps reach the partitions' supply pins on M6
 M8, M9    the supply mesh, no signal
 ========  =================================================================================
 

@@ -89,6 +89,8 @@ module corowa_mtb_tb;
   real core_period_ns;
   real core_low_ns;
   real reg_period_ns;
+  bit slow_loads;
+  bit core_clock_slow;
   real reset_min_ns;
   longint cycle_limit;
 
@@ -483,10 +485,17 @@ module corowa_mtb_tb;
     high_ns = (period_ps / 2) / 1000.0;
     core_low_ns = (period_ps - period_ps / 2) / 1000.0;
     forever begin
-      #(core_low_ns);
-      clk_core = 1'b1;
-      #(high_ns);
-      clk_core = 1'b0;
+      if (core_clock_slow) begin
+        #(reg_period_ns / 2.0);
+        clk_core = 1'b1;
+        #(reg_period_ns / 2.0);
+        clk_core = 1'b0;
+      end else begin
+        #(core_low_ns);
+        clk_core = 1'b1;
+        #(high_ns);
+        clk_core = 1'b0;
+      end
     end
   endtask
 
@@ -766,13 +775,18 @@ module corowa_mtb_tb;
     errors_expected = '0;
   endtask
 
+  // The core domain only serves the crossing while constants load, so clk_core runs at the register clock's period
+  // then, which cuts a load from 4,536 to 1,718 simulated cycles. The workload run keeps the stated period, since its
+  // activity gives the power figure.
   task automatic load_constants(int first, int last);
     longint started;
     started = core_cycle;
+    core_clock_slow = slow_loads;
     for (int k = first; k <= last; k++) begin
       reg_write_word(ADDR_CONST + 10'(2 * k), round_constant[k][31:0]);
       reg_write_word(ADDR_CONST + 10'(2 * k + 1), round_constant[k][63:32]);
     end
+    core_clock_slow = 1'b0;
     $display("%0.1f ns constants %0d to %0d loaded in %0d cycles", $realtime, first, last, core_cycle - started);
   endtask
 
@@ -1468,6 +1482,8 @@ module corowa_mtb_tb;
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 0.909;
     reg_period_ns = 4.0;
+    slow_loads = test_name != "workload";
+    core_clock_slow = 1'b0;
     reset_min_ns = (16.0 * core_period_ns > 4.0 * reg_period_ns) ? 16.0 * core_period_ns : 4.0 * reg_period_ns;
     main_random = mix(64'(seed) * 3 + 1);
     row_random = mix(64'(seed) * 3 + 2);

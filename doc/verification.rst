@@ -62,20 +62,18 @@ non-zero exit.
 Runs
 ----
 
-Each run loads the 86 constants at least once, which costs about 5,300 ``clk_core`` cycles. Cycle counts below are
-those of the current RTL. One ``clk_core`` cycle of the whole block takes 130 to 220 us to simulate in Verilator on
-the project's machine, depending on its load. The first nine runs took 24 s together in the sign-off's bench check of
-the RTL of commit 0466897 on a quiet machine and 34 s under load. With ``+test=pending_wait`` the ten runs took 35 s
-(2.2 s of them in ``+test=pending_wait``) at commit 00f1474 with a load average of 4 on the 15 cores, and 42 s at
-commit 3794d7d with a load average of 12. The second check passed with a note that its limit of 40 s was exceeded.
-Both commits have the same bench and RTL.
+Each run loads the 86 constants at least once. The core domain then has nothing to do but serve the register
+crossing, so the bench runs ``clk_core`` at the register clock's period (4.0 ns) during a load, which then takes 1,718
+``clk_core`` cycles instead of 4,536. The workload run loads at the stated period, because its activity gives the
+power figure. Every other step of every run uses the stated periods. Cycle counts below are those of the current RTL
+(see Simulation time for the time they take).
 
 ==============================  ===========================================================  ===========
 Plusargs                        Content                                                      Cycles
 ==============================  ===========================================================  ===========
 ``+test=workload``              n = 8, S = 4, L = 8, rows offered in every cycle,            40,000
                                 ``node_ready`` high; prints the throughput figure
-``+test=throughput_s2``         a tree n = 4, S = 1, L = 4, then the workload at S = 2,      42,000
+``+test=throughput_s2``         a tree n = 4, S = 1, L = 4, then the workload at S = 2,      39,000
                                 the smallest S held to 36 cycles. The first tree leaves
                                 an odd number of chunks in the tiles of cores 2 to 5, so
                                 the larger chunks of the second need each tile's ring to
@@ -83,18 +81,18 @@ Plusargs                        Content                                         
                                 round robin, which, kept across trees, sends the
                                 level-8 root job to core 3
                                 (to core 2 in the workload run, core 0 in the deep run)
-``+test=backpressure +seed=1``  random gaps in ``row_valid`` and random ``node_ready``,      16,000
+``+test=backpressure +seed=1``  random gaps in ``row_valid`` and random ``node_ready``,      13,000
                                 register reads during both trees; the next tree's first
                                 beat waits while the first tree drains; settings drawn
                                 from the seed
-``+test=reset_core +seed=3``    ``rst_core_n`` alone at its minimum length in mid-tree;      15,000
+``+test=reset_core +seed=3``    ``rst_core_n`` alone at its minimum length in mid-tree;      9,000
                                 a row beat and a ``node_ready`` change at the first edge
                                 after release; ``ID`` read during the reset; reset values,
                                 a new constant load and a new tree
-``+test=reset_reg +seed=4``     ``rst_reg_n`` alone at its minimum length in mid-tree,       13,000
+``+test=reset_reg +seed=4``     ``rst_reg_n`` alone at its minimum length in mid-tree,       10,000
                                 during a read, which is abandoned; a read started in the
                                 first ``clk_reg`` cycle after release; the tree completes
-``+test=reset_sweep +seed=5``   each reset alone and both together, at the minimum length,   17,000
+``+test=reset_sweep +seed=5``   each reset alone and both together, at the minimum length,   14,000
                                 asserted at a random point of each of the first nine
                                 ``clk_reg`` cycles of a ``TREE`` write or ``CTRL`` write
                                 and of a ``TREE`` read; a repeated access shows in the
@@ -103,18 +101,18 @@ Plusargs                        Content                                         
                                 Each swept ``TREE`` read follows a read of ``ID``, so a
                                 read that the core reset cuts off must return 0 and not
                                 the ``ID`` left in ``reg_rdata``
-``+test=errors``                a start with 85 constants, six settings out of range, two    15,000
+``+test=errors``                a start with 85 constants, six settings out of range, two    13,000
                                 ``CONST_LO`` writes before ``CONST_HI``; a tree with two
                                 rows swapped, an early and a missing ``row_last``, and
                                 ``TREE``, ``CONST`` and START writes refused while it runs;
                                 a tree with elements at and above p; a refused start that
                                 keeps the counters; unlisted addresses
-``+test=limits``                n = S = 1 and L = 256: one chunk that fills the tile, rows   47,000
+``+test=limits``                n = S = 1 and L = 256: one chunk that fills the tile, rows   44,000
                                 of 128 beats, the row-length field at its largest
-``+test=deep``                  n = 8, S = 1, L = 4, the deepest tree at S = 1 within the    30,000
+``+test=deep``                  n = 8, S = 1, L = 4, the deepest tree at S = 1 within the    25,000
                                 time; node (7, 0) must leave while rows are still taken,
                                 so merger jobs at levels up to 7 meet chunks in progress
-``+test=pending_wait``          n = 6, S = 2, L = 4, with ``node_ready`` low for 1,000       17,000
+``+test=pending_wait``          n = 6, S = 2, L = 4, with ``node_ready`` low for 1,000       14,000
                                 cycles after START, then high one cycle in 350 until the
                                 first pending-word wait shows, then high. Fails when no
                                 wait shows (see Pending words)
@@ -127,6 +125,37 @@ expects register contents instead of the in-reset response.
 ``+leaves_log=N`` and ``+chunk_log=S`` change the tree of the workload runs (``+leaves_log`` also that of the deep
 run) and lift the watchdog. S = 6 with L = 8 needs n >= 9 to give work to all six cores, which more than doubles
 the workload's time. So the listed workload runs at S = 4.
+
+Simulation time
+---------------
+
+Nearly all of a run's time goes to evaluating the block, whether it is busy or idle, so the time follows the cycles
+simulated. In a profile of ``+test=workload`` (perf on the sign-off's build of the bench), the functions of the six
+cores and their multiply-reduce lanes took 91 % of the samples, and half of all samples fell in Verilator's helper for
+shifts of words wider than 64 bits, which the lanes' carry-save trees call in every cycle. The top's own logic and the
+bench's processes took 5 %, the scheduler and the assertions the rest. The bench's reference checks at time 0 take
+about 30 ms a run, and each run prints a few lines. The sign-off builds the bench in 40 to 140 s, which its limit of
+40 s does not count.
+
+The model's code is 4.4 MB, more than a core's second-level cache, so a cycle takes longer the busier the machine
+is. ``+test=workload`` took 3.8 s alone at a load average of 11 and 3.5 to 5.9 s inside the sign-off's bench check
+(three runs at a time) at load averages of 11 to 16. Single checks therefore scatter widely. The figures below are
+the sign-off's bench check (``signoff run signoff/corowa_mtb.toml --only lock,design,bench -j 3``, or
+``--only design,bench`` for the earlier commit run from an exported copy) with the load average at its start and end:
+
+==================================  =================  ===============================================
+Bench                               Cycles, ten runs   Run time (load average)
+==================================  =================  ===============================================
+commit 3646843, loads at 0.909 ns   251,000            38.5 s (13 to 17), 27.6 s (12 to 11),
+                                                       36.4 s (9 to 7), 27.5 s (24), 37.5 s (18 to 15)
+commit 10ba0e2, loads at 4.0 ns     222,700            20.0 s (11), 22.9 s (11), 25.0 s (11 to 9),
+                                                       29.4 s (7 to 9), 31.0 s (24 to 18), 29.6 s (16),
+                                                       25.1 s (16 to 14)
+==================================  =================  ===============================================
+
+The remaining cycles are set by the trees and the RTL. ``+test=limits`` runs 64 permutations of each leaf in series
+(42,280 cycles), the two workload trees take 35,208 and 33,093 cycles and the deep tree 23,340. The constant loads
+take 21,800 cycles of the ten runs, 4,536 of them in the workload run.
 
 Throughput
 ----------
@@ -174,7 +203,9 @@ to 3.
 Both checks were seen to fail. ``+ready_period=300`` and ``+ready_period=500`` give no wait before the first job, and
 the run fails with "no context waited for its pending word before the first merger job" after a correct tree. With
 the age comparison inverted in a copy of the bench, the run fails at the wait of node (0, 48). The four-state
-simulator gives the same wait at 9,772.5 ns and the same failure with the comparison inverted.
+simulator gives the same wait at 9,772.5 ns and the same failure with the comparison inverted, with the bench of
+commit 3794d7d. With the slower clock during the constant load (commit 10ba0e2) the wait shows at 12,520.4 ns in
+Verilator, 12,033 cycles from START as before; the four-state simulator was not run on that bench.
 
 Coverage and mutants
 --------------------
@@ -182,8 +213,9 @@ Coverage and mutants
 The sign-off's coverage and mutant checks were run with the nine runs before ``+test=pending_wait`` on the RTL of
 commit 0466897 (``signoff run signoff/corowa_mtb.toml --only coverage`` and ``--only mutants``, the same for
 ``signoff/mtb_core.toml``, default draw). The partition is judged as ``dut.u_core0`` of the same bench. Both checks
-were run again with all ten runs at commit 3794d7d, at both levels. They gave the figures below again, with the same
-unreached lines and survivors, and no mutant was first caught by ``+test=pending_wait``.
+were run again with all ten runs at commit 3794d7d, at both levels, and at commit 10ba0e2, whose runs load the
+constants with the slower clock (``--only lock,design,bench,coverage,mutants -j 3``). They gave the figures below
+again, with the same unreached lines and survivors, and no mutant was first caught by ``+test=pending_wait``.
 
 ============  ======  ========  =================  =================
 Design        Lines   Branches  Mutants, all       Mutants, control
@@ -198,7 +230,8 @@ in the same cycle, a slot whose rows finish reading before those of the older sl
 assertion in ``issue_select``, which holds only on a fault, and, at the top, a register request held high after ``reg_ack`` has risen.
 
 The job-credit mutant caught at the top (``row_distributor``, line 275) is caught only by the throughput limit
-of ``+test=throughput_s2``: the run reads 36.12 cycles per permutation against 35.21 without it.
+of ``+test=throughput_s2``: the run reads 36.12 cycles per permutation against 35.16 without it (35.21 before
+commit 10ba0e2, whose load moves the start by a few cycles).
 
 The survivors are listed below.
 
@@ -245,6 +278,15 @@ chunks and the levels above them are then left to form jobs. This is not proved.
 the distributor's credit counts, 29 traffic patterns reached at most two credits in use in one core: trees n = 6 to
 10 with S = 1 to 3 and L = 4 to 128, rows offered in every cycle or in 20 to 70 % of cycles at random, and
 ``node_ready`` always high, high in 10 % of cycles at random, or high for 1 to 300 cycles in every 7 to 4,300.
+
+Six further patterns held the node stream off from START for 3,000 or 8,000 cycles, while the rows filled the window,
+and then let nodes go in every cycle, in one cycle of 2, 4 or 8, for 40 cycles in 400, or for 300 cycles in 3,000
+(n = 8 and 9, S = 1 and 2, L = 4 and 8). None had more than one credit in use in any core. Note that the lead of
+jobs over rows is not strict: while a job's two words are read, which waits for every other use of the pending
+memory, a row may take another free context. No formal proof was made. The whole block is beyond the model
+checkers, and a proof on a reduced model of the distributor, the merger and the cores would rest on properties of
+the cores, such as a queued job taking the next free context, that would need proofs of their own. The two mutants
+that act only in this state therefore stay survivors.
 
 Readings of the Interface page
 ------------------------------

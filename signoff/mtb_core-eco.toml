@@ -1,0 +1,73 @@
+include = "signoff/mtb_core.limits.toml"
+design = "designs/mtb_core-eco.json"
+
+# the revised issue rule: RTL and bench from the patched copy that make revision builds, layout from
+# the change on the base's routed database
+[files]
+synth = "build/mtb_core-eco/synth/mtb_core.v"
+def = "build/mtb_core-eco/final/mtb_core.def"
+gds = "build/mtb_core-eco/final/mtb_core.gds"
+
+# The change adds the issue select's new flops (the kind and aging flops and the timer) and the
+# engine's start_compress register, which the base netlist does not hold since nothing read it.
+[frozen]
+start = "build/mtb_core/final/mtb_core.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["*u_issue*compression_q*", "*u_issue*aged_q*", "*u_issue*timer_q*", "*start_compress_q*"]
+reason = "clock tree, macros, grid, outline and pins stay as routed; new flops join existing clock leaves and no existing cell moves"
+
+# revision targets: the workload's rate at L = 8 as on the base. The longest leaf wait (at most 64
+# cycles) is held by the issue select's assertion in every run and measured by make leaf-wait.
+[[goal]]
+figure = "bench_cycles_per_permutation"
+max = 36.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mtb_core.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mtb_core.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
+
+# Synthesis moves registers of the lanes' carry-save stages and of the external layer's outputs across
+# their logic. make equivalence-mtb_core proves the final netlist equal to the RTL at every output and
+# memory pin, scan_en held low.
+[[retimed]]
+registers = ["u_engine.g_lane*.u_lane.*", "u_engine.g_internal_two_cycles.u_linear.u_external.*"]
+reason = "retimed by synthesis; the final netlist is proved sequentially equal to the RTL by make equivalence-mtb_core"
+
+# partition budgets: registered on both sides, spine registers at the tap
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

@@ -34,9 +34,9 @@ DR-5   moderate  A full round's 32 products did not fit a    Every S-box issues 
                  17-cycle reservation table.                 footprint; the table spans 12 cycles.       granted twice); ``test=workload``
 DR-6   moderate  With S = 1 and an 8-chunk window the        Window of 12 chunks (16 since R3-1); 36     ``test=throughput_s2``
                  rate lands above 36 cycles.                 cycles held for 2 <= S <= 6 at L = 8.
-DR-7   moderate  In the revised rule a leaf that became      The timer counts while a leaf waits; the    revised revision's bench (waiting-leaf
-                 ready just after the timer wrapped waited   aging flops set at 52; compressions         bound assertion); not built yet
-                 past 71 cycles.                             blocked while any aging flop is set.
+DR-7   moderate  In the revised rule a leaf that became      The timer counts while a leaf waits; the    ``test=leaf_wait`` and the other runs of
+                 ready just after the timer wrapped waited   aging flops set at 52; compressions         the revision's bench (wait assertion in
+                 past 71 cycles.                             blocked while any aging flop is set.        ``issue_select``); ``make leaf-wait``
 DR-8   moderate  Pending words addressed by {level[3:0],     Words 0 to 31 for in-chunk levels, 32 to    ``test=deep``; assertion on u_pending's
                  slot} let a merger job at level 16          47 for the pairs of up to 8 jobs.           address map
                  overwrite level-0 digests.
@@ -65,10 +65,10 @@ R2-1   serious   The plan did not say which unit gets a      A digest whose sibl
                  the pairs that would free the words         are stored. Finishing contexts are served
                  needed a context: the core hung.            one a cycle, so siblings cannot miss each
                                                              other.
-R2-2   moderate  In the revised rule, with two waiting       Compressions are blocked until every        revised revision's bench with two waiting
-                 leaves, compressions resumed once the       aging flop is clear, and the timer          leaves; the model's wait bound; not built
-                 first aged leaf issued, and the second      restarts when the flops are set.            yet
-                 leaf waited about 108 cycles.
+R2-2   moderate  In the revised rule, with two waiting       Compressions are blocked until every        ``test=leaf_wait`` of the revision's bench;
+                 leaves, compressions resumed once the       aging flop is clear, and the timer          ``make leaf-wait`` (56 cycles, and 117
+                 first aged leaf issued, and the second      restarts when the flops are set.            with the weaker rule); the model's wait
+                 leaf waited about 108 cycles.                                                           bound
 =====  ========  ==========================================  ==========================================  ===========================================
 
 Later change

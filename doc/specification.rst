@@ -296,9 +296,10 @@ top's clk_core flops, and chain 7 the clk_reg flops. Reset synchronizers stay of
 Revised issue rule
 ------------------
 
-The revised revision changes only ``issue_select``. Compression contexts (a core's own compressions and merger
-jobs) take priority over leaf-sponge contexts when both have an S-box that fits. A shared 6-bit timer and one aging
-flop per context bound a leaf's wait:
+The revised revision changes ``issue_select``, and ``perm_engine`` passes ``start_compress`` on to it. The issue
+select keeps the kind of each context's permutation, taken from ``start_compress`` when the permutation starts.
+Compression contexts (a core's own compressions and merger jobs) take priority over leaf-sponge contexts when both
+have an S-box that fits. A shared 6-bit timer and one aging flop per context bound a leaf's wait:
 
 - The timer counts while some leaf context is ready and not issued, and holds its value otherwise.
 - When it reaches 52 (64 cycles less the 12 cycles of the longest lane booking), the aging flop of every leaf
@@ -310,6 +311,8 @@ flop per context bound a leaf's wait:
 
 Blocking compressions until every aging flop is clear, and not only until one aged leaf has issued, keeps a second
 waiting leaf within 64 cycles: with two compression contexts in full rounds and two leaves waiting, the weaker rule
-lets the second leaf wait about 108 cycles. The change costs about 80 gates and 10 flops and changes the order in
-which nodes leave the block, so both revisions are delivered. The base revision's RTL stays frozen; the revision is
-a patch and a script on the routed partition.
+lets the second leaf wait about 108 cycles. Synthesized alone, ``issue_select`` grows by 95 gates and 14 flops
+(the timer, four aging and four kind flops). The partition also keeps its ``start_compress`` register, which the
+base's synthesis removes because nothing reads it there. The change alters the order in which nodes leave the
+block, so both revisions are delivered. The base revision's RTL stays frozen; the revision is a patch and a script
+on the routed partition.

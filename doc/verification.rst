@@ -416,6 +416,97 @@ reset alone is not run here. Resets shorter than the minimum were run by hand wi
 ``no_rows_beyond_slots`` fails after a partition reset of one cycle (not after two) and, at the top, in
 ``u_core4`` and ``u_core5`` after 2 ns of ``rst_core_n``.
 
+Revised issue rule
+------------------
+
+The revision's RTL and bench are the frozen files with the patches of ``eco/`` applied to a copy (``make
+revision`` writes it under ``build/revision``). Its sign-off configurations, ``signoff/mtb_core-eco.toml`` and
+``signoff/corowa_mtb-eco.toml``, run the same bench with one more run, ``+test=leaf_wait``: a tree n = 6, S = 1,
+L = 8, in which merger jobs reach the cores while their leaves hash. The bench cannot see a leaf's wait at the
+ports, and the sign-off runs it on netlists too, so the wait is held in two other places:
+
+- An assertion in ``issue_select`` counts the cycles in which each leaf context is ready and not issued, and fails
+  a run in which the count reaches 65. It is active in every run of the revision's bench.
+- ``make leaf-wait`` runs the revised ``perm_engine`` alone (``eco/leaf_wait_tb.sv``). Contexts 0 and 1 compress
+  and contexts 2 and 3 hash leaves, each started again after a random gap of up to 0, 17, 34 and 51 cycles in four
+  spells of 60,000 cycles. The bench takes each leaf S-box's wait from ``ready_next`` and ``issue_grant``, prints
+  ``FIGURE longest_leaf_wait`` and fails above 64, or when two compressions in full rounds never meet two ready
+  leaves.
+
+The weaker rule of the review (compressions blocked only until one aged leaf has issued) was built in a copy of
+the revised RTL to see both checks fail:
+
+==================================================  ================  ================
+Run                                                 Revised rule      Weaker rule
+==================================================  ================  ================
+``make leaf-wait``, longest leaf wait               56 cycles         117 cycles, fails
+``make leaf-wait``, cycles with two compressions    5,632             5,866
+in full rounds and two leaves ready
+sign-off bench, wait assertion                      holds in all      fails in ``workload``,
+                                                    eleven runs       ``throughput_s2``, ``deep``,
+                                                                      ``pending_wait`` and the
+                                                                      tree of ``leaf_wait``
+==================================================  ================  ================
+
+The weaker rule's 117 cycles equal the reference model's figure for two compression contexts. With the assertion
+taken out of that copy, ``make leaf-wait`` printed 117 and failed on its own limit. A copy of the top bench that
+reads each core's issue select, which is not part of the project, found at most 57 cycles in the sign-off runs of
+the revision, and 44 to 102 cycles of two compressions in full rounds against two ready leaves in four of the six
+cores in the tree of ``+test=leaf_wait``.
+
+Throughput
+~~~~~~~~~~
+
+The workload run gives 35.52 cycles per permutation on the revision (35.55 on the base). ``+test=throughput_s2``
+gives 36.91 and fails, and stays in as a listed miss. The figure credits (N/2) (L/4 + 1) permutations to the
+middle half of the level-0 nodes, which holds only while compressions keep pace with the leaves. The revised rule
+runs them first, so more of them fall into the window. Counted from each core's ``stat_perm_done`` in a copy of
+the bench that reads them:
+
+=========================================  ==========  ==========
+n = 8, S = 2, L = 8                        Base        Revision
+=========================================  ==========  ==========
+figure (cycles per permutation)            35.21       36.91
+permutations done in the window            383         400
+cycles per permutation done in the window  35.31       35.43
+tree, START to root (cycles)               33,093      33,047
+=========================================  ==========  ==========
+
+At S = 4 the window held 387 permutations on the base and 391 on the revision, and the tree took 35,208 and 35,070
+cycles.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's coverage and mutant checks judge nothing while a run fails, so with ``+test=throughput_s2`` failing
+they end in an error at both levels. They were run with a copy of each revision configuration that leaves that run
+out (``--only bench,coverage,mutants``, default draw):
+
+============  ======  ========  =================  =================
+Design        Lines   Branches  Mutants, all       Mutants, control
+============  ======  ========  =================  =================
+corowa_mtb    99.7 %  98.8 %    23 of 30 (85 %)    17 of 20 (70 %)
+mtb_core      99.5 %  98.5 %    29 of 30 (85 %)    15 of 20 (70 %)
+============  ======  ========  =================  =================
+
+The top misses the bar of 85 % for all mutants. The unreached lines and branches are those of the base, and no
+line of the revised logic is among them. Three survivors lie in the revised logic of ``issue_select``:
+
+- the aging threshold compare stuck at 1 where it sets the aging flops (partition, control), so that every waiting
+  leaf is aged at once and compressions lose their priority;
+- the timer's reset stuck at 1 (top, core 0), so that no leaf ever ages and compressions always go first;
+- the condition of the kind flops' update inverted (top, core 3, control), so that every context takes the kind
+  of the latest start.
+
+Each changes only the order in which S-boxes issue. The digests stay right, the order of nodes is free at the
+ports, and the sign-off drops assertions from its mutant runs, so no run fails. A test of the priority itself is
+still missing: ``make leaf-wait`` measures the waits but does not check the order of issue, and it is not one of
+the sign-off's benches. The other survivors at the top are the base's four (table entry 8 of the merger, the third
+residue candidate, the pending word's address bit, the distributor's round robin), the job-credit mutant at
+``row_distributor`` line 275, which only ``+test=throughput_s2`` catches and which this copy leaves out, and two
+that the base's draw did not hold: bit 3 of a spine stage's level stuck at 0 and the row tile's restart term
+``!write_valid`` stuck at 0.
+
 Running
 -------
 

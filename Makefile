@@ -191,3 +191,4 @@ include tests/reset/reset.mk
 include tests/scan/scan.mk
 include flow/flat.mk
 include formal/formal.mk
+include eco/eco.mk

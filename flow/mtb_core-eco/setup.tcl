@@ -1,0 +1,1 @@
+source flow/mtb_core/setup.tcl

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source tools/revision_hooks.tcl
 
 # the routed base partition, with its fill taken out again
 set base_dir $::env(BUILD_DIR)/mtb_core
@@ -47,6 +48,41 @@ proc loads_of {net} {
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Every placed cell outside the dictionary of names is locked, so that steps in between move only
+# those; returns the locked cells for release.
+proc hold_others {names} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  return $held
+}
+
+proc release {held} {
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The nets lose their wires and are routed again, with the global routes of the session that
+# global_route -start_incremental opened.
+proc route_again {names} {
+  global block build_dir bottom_layer top_layer
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  check_antennas -report_file $build_dir/antenna.rpt
+  puts "nets routed again: [llength [lsort -unique $names]]"
 }
 
 # the net that an edit names: new, kept from the layout, behind a register or memory pin, or behind an
@@ -207,17 +243,13 @@ for {set round 0} {$round < 20} {incr round} {
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
   }
 }
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
+set new_names [dict create]
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
 }
+set held [hold_others $new_names]
 detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+release $held
 check_placement
 
 # New flops join the clock leaf and scan enable of the nearest issue select register whose leaf has
@@ -303,20 +335,55 @@ foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] { expr {[string 
   puts "scan chain $chain (clk_core): [trace_chain $bterm] flops"
 }
 
-# Routing: every net whose pins changed loses its wires and is routed again.
-set touched [lsort -unique $touched]
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-check_antennas -report_file $build_dir/antenna.rpt
-puts "nets routed again: [llength $touched]"
-
+# routing of every net whose pins changed
+route_again $touched
 extract_for_timing
+puts "after the edits:"
 report_corner_slacks
+
+# Setup and hold repair on the extracted wires, by new cells alone: every other cell keeps its size and
+# place. Each round's changed cells are placed and their nets routed again.
+set repair_rounds 3
+foreach inst [$block getInsts] {
+  set known([$inst getName]) 1
+}
+for {set round 1} {$round <= $repair_rounds && ([sta::worst_slack -max] < $groute_setup_margin
+    || [sta::worst_slack -min] < 0)} {incr round} {
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch [expr {![dict exists $new_names [$inst getName]]}]
+  }
+  global_route -start_incremental
+  set held [hold_others $new_names]
+  repair_timing -setup -setup_margin $groute_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+    -skip_last_gasp
+  repair_missed_hold $hold_margin
+  set changed {}
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+    set name [$inst getName]
+    if {![dict exists $new_names $name] && ![info exists known($name)]} {
+      dict set new_names $name 1
+    }
+    if {[dict exists $new_names $name]} {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  release $held
+  check_placement
+  set names {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+        lappend names [[$iterm getNet] getName]
+      }
+    }
+  }
+  route_again $names
+  extract_for_timing
+  puts "after repair round $round:"
+  report_corner_slacks
+}
+
 report_stage route
 save_stage route

@@ -1,0 +1,43 @@
+# revised issue rule: the frozen RTL and testbench with the patches in eco/ applied to a copy
+
+REVISION = $(BUILD_DIR)/revision
+REVISION_PATCHES = eco/issue_select.patch eco/tb.patch
+REVISION_RTL = $(patsubst %,$(REVISION)/%,$(RTL))
+REVISION_LEVELS = mtb_core-eco corowa_mtb-eco
+
+.PHONY: revision leaf-wait $(addprefix function-,$(REVISION_LEVELS))
+
+revision: $(REVISION)/applied
+
+$(REVISION)/sources.inputs: FORCE
+	@$(STAMP) $@ $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(REVISION_PATCHES)
+
+# The copy is made afresh for any change of rtl/, tb/ or a patch, and a patch that no longer applies
+# stops the build.
+$(REVISION)/applied: $(REVISION)/sources.inputs
+	rm -rf $(REVISION)/rtl $(REVISION)/tb
+	cp -r rtl tb $(REVISION)/
+	for file in $(REVISION_PATCHES); do \
+	  patch -d $(REVISION) -p1 --batch --forward --no-backup-if-mismatch -i $(CURDIR)/$$file || exit 1; \
+	done
+	touch $@
+
+$(REVISION_RTL) $(REVISION)/tb/corowa_mtb_tb.sv: $(REVISION)/applied
+
+# longest leaf wait on the revised engine, two compression contexts against two leaf contexts
+$(REVISION)/unit/leaf_wait.inputs: FORCE
+	@$(STAMP) $@ eco/leaf_wait_tb.sv $(REVISION_PATCHES) $(RTL) $(MEMORY_MODELS)
+
+$(REVISION)/unit/run.log: $(REVISION)/applied $(REVISION)/unit/leaf_wait.inputs
+	verilator $(UNIT_FLAGS) --top-module leaf_wait_tb -Mdir $(REVISION)/unit -o sim -y $(REVISION)/rtl -y models \
+	  $(REVISION)/rtl/goldilocks_pkg.sv eco/leaf_wait_tb.sv > $(REVISION)/unit/build.log 2>&1
+	$(REVISION)/unit/sim > $@.new 2>&1 || true
+	mv $@.new $@
+
+leaf-wait: $(REVISION)/unit/run.log
+	grep '^FIGURE' $<
+	scripts/unit_verdict.sh $<
+
+# lock, design, bench, coverage and mutants of the revision
+$(addprefix function-,$(REVISION_LEVELS)): function-%: $(REVISION)/applied
+	$(SIGNOFF) signoff/$*.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD_DIR)/signoff-ci/$*

@@ -186,3 +186,4 @@ include tests/reset/reset.mk
 include tests/scan/scan.mk
 include flow/flat.mk
 include eco/eco.mk
+include flow/revision.mk

@@ -9,6 +9,8 @@ set ::clock_tree_built 1
 read_sdc $sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $layout_dont_use
+set_repair_price $area_per_period
 set block [ord::get_db_block]
 set db [ord::get_db]
 lassign [split $signal_layers -] bottom_layer top_layer
@@ -341,38 +343,44 @@ extract_for_timing
 puts "after the edits:"
 report_corner_slacks
 
-# Setup and hold repair on the extracted wires, by new cells alone: every other cell keeps its size and
-# place. Each round's changed cells are placed and their nets routed again.
+# Setup and hold repair on the extracted wires. New cells may change freely, and existing logic may be
+# resized in place, since the new loads on the nets that the edits took from the layout slow their
+# drivers. Storage, macros and the clock tree are held, the repair moves no cell, and every unchanged
+# cell is locked when the rows are legalized again, so that only new and resized cells move. The changed
+# cells' nets are routed again after each round.
 set repair_rounds 3
 foreach inst [$block getInsts] {
-  set known([$inst getName]) 1
+  set original([$inst getName]) [[$inst getMaster] getName]
 }
 for {set round 1} {$round <= $repair_rounds && ([sta::worst_slack -max] < $groute_setup_margin
     || [sta::worst_slack -min] < 0)} {incr round} {
   foreach inst [$block getInsts] {
-    $inst setDoNotTouch [expr {![dict exists $new_names [$inst getName]]}]
+    set master [$inst getMaster]
+    if {![dict exists $new_names [$inst getName]]
+        && ([$master isBlock] || [regexp {^(SDF|DFF|ASYNC|ICG)} [$master getName]] || [on_clock_net $inst])} {
+      $inst setDoNotTouch 1
+    }
   }
   global_route -start_incremental
-  set held [hold_others $new_names]
-  repair_timing -setup -setup_margin $groute_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
-    -skip_last_gasp
+  repair_setup_in_place $groute_setup_margin
   repair_missed_hold $hold_margin
-  set changed {}
+  set changed [dict create]
   foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
     set name [$inst getName]
-    if {![dict exists $new_names $name] && ![info exists known($name)]} {
+    if {![info exists original($name)]} {
       dict set new_names $name 1
     }
-    if {[dict exists $new_names $name]} {
-      lappend changed $inst
+    if {[dict exists $new_names $name] || [[$inst getMaster] getName] ne $original($name)} {
+      dict set changed $name $inst
     }
   }
+  set held [hold_others $changed]
   detailed_placement
   release $held
   check_placement
   set names {}
-  foreach inst $changed {
+  foreach inst [dict values $changed] {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
         lappend names [[$iterm getNet] getName]
@@ -384,6 +392,14 @@ for {set round 1} {$round <= $repair_rounds && ([sta::worst_slack -max] < $grout
   puts "after repair round $round:"
   report_corner_slacks
 }
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $new_names $name] && [[$inst getMaster] getName] ne $original($name)} {
+    incr resized
+  }
+}
+puts "repair: [expr {[dict size $new_names] - [llength $new_cells]}] cells added, $resized existing cells resized"
 
 report_stage route
 save_stage route

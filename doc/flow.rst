@@ -493,6 +493,52 @@ figure, unless ``signoff/pending`` lists the item. Its items are named ``flat/MO
 ``flat/clock/LEVEL/CORNER/FIGURE`` and ``flat/floorplan/FIGURE``, and a row may use ``*``. A row under which
 nothing fails is a failure too.
 
+Revision ECO
+------------
+
+The revised issue rule reaches the partition as an ECO on its routed database, so that the base's RTL, scripts
+and database stay as they are. ``eco/eco.mk`` applies the patches in ``eco/`` to a copy of the RTL in
+``build/revision/``, and ``flow/revision.mk`` takes it from there into ``build/mtb_core-eco/``:
+
+=============  ===========================================  ==================================================
+Step           Script                                       Result in ``build/mtb_core-eco/``
+=============  ===========================================  ==================================================
+synthesis      ``tools/synth.tcl`` on the patched RTL       ``synth/mtb_core.v``, ``synth/stages/``
+edit list      ``scripts/eco_cones.py``                     ``edits.txt``, ``edits.log``
+revision       ``flow/mtb_core/revision.tcl``               ``route.odb``, ``route.def``, ``revision.log``
+final, check   ``flow/final.tcl``, ``flow/check.tcl``       as for a level, through ``flow/mtb_core-eco/setup.tcl``
+gds            ``scripts/merge_gds.py``                     ``final/mtb_core.gds``
+ECO limits     ``scripts/check_eco.py``                     ``eco_check.txt``, only when every limit is met
+equivalence    ``tools/equivalence_revision.tcl``           ``equivalence/``, with ``equivalence/pass`` after a proof
+=============  ===========================================  ==================================================
+
+``make eco-mtb_core`` runs them all and the scan shift test of the revised netlist (``scan-mtb_core-eco``); each
+has a target of its own (``synth-``, ``route-``, ``final-``, ``gds-``, ``check-`` and ``equivalence-mtb_core-eco``,
+and ``check-eco-mtb_core``).
+
+The edit list comes from simulation, since no tool computes a functional patch and synthesis of a changed
+module moves cells in every other. The revised synthesis and the base's final netlist are simulated on the same
+8,192 random patterns, with registers, memory outputs and ports that match by name taking the same values, and
+every register, clock-gate or memory input and output port whose values differ is an endpoint that the
+revision changed. Its cone is copied from the revised synthesis down to registers, memories, ports and nets
+that the layout already carries with the same values; nets with fewer than 64 ones or zeros are never taken
+that way, since rare values agree by chance. Simulation can miss a change, and the equivalence proof of the
+final netlist is what rules that out.
+
+The revision stage reads the base's final database, takes the fill out, applies the edits and removes the gates
+that nothing reads any more. New cells start at the mean place of the cells that they connect to, inside the
+issue select's box, and join its group; every other cell is locked while the rows are legalized. Each new flop
+takes the clock leaf and scan enable of the nearest issue select register, with at most two new flops on a leaf,
+and the new flops enter one chain just ahead of the issue select register nearest to them. The stage prints each
+chain's length, which the scan test reads. Every net whose pins changed loses its wires and is routed again
+incrementally. Setup and hold are then repaired on extracted wires in up to three rounds, by new cells and by
+resizing existing logic in place, with storage, memories and the clock tree held and no cell moved by the
+repair (``tools/revision_hooks.tcl``).
+
+``scripts/check_eco.py`` compares the revised final DEF with the base's, fill and taps left out. It fails over
+300 cells added or resized, on any flop moved, on a new cell that drives a clock net and on a new flop whose
+clock net the base lacks. The results are in ``runs/mtb_core-revision-eco.rst``.
+
 Results
 -------
 

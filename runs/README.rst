@@ -35,6 +35,7 @@ corowa_mtb, input buffers by the ports  ``corowa_mtb-west-end.rst``          fin
 corowa_mtb, second whole sign-off       ``corowa_mtb-signoff-2.rst``         sign-off        +23.2     -         +7.3     -             0    9,612
 mtb_core, third whole sign-off          ``mtb_core-signoff-3.rst``           sign-off        +39.5     -         +6.3     -             0    12,734
 corowa_mtb, grid vias at 78 nm (trial)  ``corowa_mtb-grid-vias.rst``        final           +3.6      0         +6.7     0             0    9,252
+mtb_core, revision ECO                  ``mtb_core-revision-eco.rst``        final           +18.3     0         +6.3     -             0    12,813
 ======================================  ===================================  ==============  ========  ========  =======  ============  ===  ==========
 
 A dash is a figure that the run did not reach or that was not kept.

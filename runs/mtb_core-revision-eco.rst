@@ -97,6 +97,11 @@ gave "flops moved 1 FAIL", and renaming a leaf buffer as if it were new
 (``sed 's/clkbuf_leaf_81_clk_core /eco_clkbuf_81 /g'``) gave "new clock tree cells 1 FAIL". Both ended with
 ECO CHECK FAIL and exit 1.
 
+A [frozen] table that keeps ``placement`` will see the 19 removed gates (``u_engine.u_issue._569_`` to
+``_600_``, printed as ``removed:`` lines in ``revision.log``) and the 8 resized cells that legalization moved
+(``u_engine._3312_``, ``_3355_``, ``_3370_``, ``_3378_``, ``_3383_``, ``u_engine.u_issue._522_``, ``_527_`` and
+``rebuffer5492``, listed by ``scripts/check_eco.py``); they need its except list.
+
 Not run
 -------
 

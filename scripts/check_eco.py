@@ -109,8 +109,9 @@ def main():
     for label, figure, passes in rows:
         verdict = "" if passes is None else ("PASS" if passes else "FAIL")
         print(f"{label:40s} {figure:8d} {verdict}")
-    for label, names in (("moved flop", flops_moved), ("new clock cell", new_clock_cells), ("off leaf", off_leaf)):
-        for name in names[:20]:
+    for label, names in (("moved flop", flops_moved), ("new clock cell", new_clock_cells), ("off leaf", off_leaf),
+                         ("moved", sorted(set(moved) - set(flops_moved))), ("removed", removed)):
+        for name in names[:40]:
             print(f"{label}: {name}")
     if changed > arguments.max_changed or flops_moved or new_clock_cells or off_leaf:
         print("ECO CHECK FAIL")

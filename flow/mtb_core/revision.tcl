@@ -206,6 +206,7 @@ while {[llength $lost]} {
       lappend touched [$net getName]
     }
   }
+  puts "removed: [$inst getName] ([[$inst getMaster] getName])"
   odb::dbInst_destroy $inst
   foreach net $outputs {
     odb::dbNet_destroy $net

@@ -192,3 +192,4 @@ include tests/scan/scan.mk
 include flow/flat.mk
 include formal/formal.mk
 include eco/eco.mk
+include flow/revision.mk

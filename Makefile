@@ -185,3 +185,4 @@ include tests/tests.mk
 include tests/reset/reset.mk
 include tests/scan/scan.mk
 include flow/flat.mk
+include flow/views.mk

@@ -52,6 +52,8 @@ Command                            Effect
 ``make gds-LEVEL``                 the level's final GDS (the top's holds the partition's)
 ``make check-LEVEL``               the timing and constraint checks of the final layout in both modes
 ``make abstract-mtb_core``         the partition's LEF and its three Liberty views
+``make views``                     the hand-off views of both levels, ``build/views/LEVEL/`` (see Hand-off views)
+``make views-REVISION``            the hand-off views of one revision, such as ``views-mtb_core``
 ``make equivalence-LEVEL``         equivalence of the level's final netlist to the RTL
 ``make flow-ci``                   both levels through the final stage, ``scripts/check_flow.py``, then ``equivalence-*``
 ``make images``                    ``doc/mtb_core.png`` and ``doc/corowa_mtb.png`` from the final DEFs
@@ -100,6 +102,9 @@ File                                      Contents
 ``flow/clock_report.tcl``                 clock insertion, skew, taps and memories, one level and corner a session
 ``scripts/floorplan_figures.py``          utilization, gaps between blocks and SLVT share from the final DEFs
 ``scripts/check_flat.py``                 the check of the flat figures against the bounds and ``signoff/pending``
+``flow/views.mk``                         the targets of the hand-off views, one set of rules for each revision
+``flow/view_*.tcl``                       the hand-off views' sessions: Liberty, netlists and LEF, SDC, SDC readback
+``scripts/view_manifest.py``              the list of the hand-off files with their sizes and SHA-256
 ========================================  ===========================================================================
 
 Partition floorplan
@@ -316,6 +321,50 @@ The partition's views are written from its final database, one corner per sessio
 loaded the fast view takes the slow corner's clock-to-output. The SDC is read without the port drivers
 (``skip_port_drivers``), which the model would add to every arc, and with the clocks propagated through the
 tree and the derates removed, because the top applies its own. Parasitics come from the final SPEF.
+
+Hand-off views
+--------------
+
+``make views`` writes the views that chip integration takes, for each level, into ``build/views/LEVEL/``. Each
+file is written from the level's final database or copied from the final stage, so a clean checkout builds them
+through the final databases and the GDS merge:
+
+===========================  ===============================================================================
+File                         Contents
+===========================  ===============================================================================
+``LEVEL.gds``                a copy of ``final/LEVEL.gds``; the top's holds the partition's layout
+``LEVEL.lef``                the abstract (``write_abstract_lef -bloat_occupied_layers``)
+``LEVEL_{SS,TT,FF}.lib``     the timing model of the functional mode at each corner
+``LEVEL.v``                  the netlist without taps and fill, for timing, simulation and equivalence
+``LEVEL_pg.v``               the netlist with every instance, taps and fill included, and the VDD and VSS
+                             connections, for LVS
+``LEVEL_SS_TT_FF.spef``      the final stage's extraction, which serves all three corners
+``LEVEL_{func,shift}.sdc``   the constraints of each mode, as plain commands
+``manifest.txt``             each file above with its size in bytes and its SHA-256
+===========================  ===============================================================================
+
+The Liberty views are written one corner per session, in the same steps as the partition's own views (see
+Partition views): no port drivers, clocks propagated, no derates and the final SPEF. The top's SDC sets its port
+drivers without a switch, so ``set_driving_cell`` is made to do nothing in that session. For the partition the
+three views and the LEF came out byte for byte the same as those that the top is built on (compared with
+``cmp`` on the present layout).
+
+The kit has one set of RC rules, so the final stage extracts once, and its SPEF is handed over under a name
+that gives the three corners rather than as three copies.
+
+Each SDC is read on the final database with both corners and the extracted tree, as ``flow/check.tcl`` reads
+it, so that the port delays take the same reference register, and is written with ``write_sdc``. The file then
+holds plain constraints alone: the reference register is named, and nothing is sourced. ``write_sdc`` names the
+slow corner's library on each ``set_driving_cell``, which a session at another corner does not have, so the
+library name is taken out. The written SDC is then read back in a fresh session for each corner, on ``LEVEL.v``
+and that corner's libraries alone (at the top, with the partition's hand-off views), and the target fails on
+any warning or error, on a name that matches nothing and on a ``source`` command. The logs are in
+``build/views/logs/LEVEL/``.
+
+A revised layout is a revision of its own, ``LEVEL-NAME``, read from ``build/LEVEL-NAME/final.odb`` and written
+to ``build/views/LEVEL-NAME/``; a revised top reads the partition's views of the same revision. A revision is
+added to ``make views`` by one line in ``flow/views.mk`` (``VIEW_REVISIONS += mtb_core-eco corowa_mtb-eco``),
+and make stops with "No rule to make target" and the database's path while that database does not exist.
 
 GDS and pictures
 ----------------

@@ -347,7 +347,10 @@ The Liberty views are written one corner per session, in the same steps as the p
 Partition views): no port drivers, clocks propagated, no derates and the final SPEF. The top's SDC sets its port
 drivers without a switch, so ``set_driving_cell`` is made to do nothing in that session. For the partition the
 three views and the LEF came out byte for byte the same as those that the top is built on (compared with
-``cmp`` on the present layout).
+``cmp`` on the present layout). At the top, ``write_timing_model`` leaves out the exceptions that are given
+with ``-through`` or ``-to``. Among them is the functional mode's false path through the
+partitions' scan inputs, so ``scan_in[0]`` to ``scan_in[3]``, which feed ``u_core0`` directly, keep setup and
+hold checks against ``clk_core`` in the top's model, which is tighter there than the SDC.
 
 The kit has one set of RC rules, so the final stage extracts once, and its SPEF is handed over under a name
 that gives the three corners rather than as three copies.

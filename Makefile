@@ -193,3 +193,4 @@ include flow/flat.mk
 include formal/formal.mk
 include eco/eco.mk
 include flow/revision.mk
+include flow/views.mk

@@ -122,6 +122,7 @@ module compress_unit (
   logic         act_room;
   logic         act_store;
   logic         act_read;
+  logic         act_blocked;
   logic         act_release;
 
   // pending memory port
@@ -269,7 +270,13 @@ module compress_unit (
           serve_state <= SERVE_ACT;
         end
         SERVE_ACT: begin
-          serve_state <= act_read ? SERVE_MATCH : SERVE_IDLE;
+          if (act_read) begin
+            serve_state <= SERVE_MATCH;
+          end else if (act_blocked) begin
+            serve_state <= SERVE_ACT;
+          end else begin
+            serve_state <= SERVE_IDLE;
+          end
         end
         default: begin
           serve_state <= SERVE_IDLE;
@@ -312,11 +319,15 @@ module compress_unit (
   // the node goes out first, and a waiting context has sent it already
   assign act = serve_state == SERVE_ACT;
   assign act_room = serve_sent || !node_full;
+
+  // A job's word write takes the memory for a cycle. The node then waits in its act step, unsent,
+  // so that it goes out with its store or read; sent alone, another context could take its word first.
+  assign act_blocked = act && act_room && !serve_top && write_pending;
   assign act_store = act && act_room && !serve_top && !write_pending && !word_valid;
   assign act_read = act && act_room && !serve_top && !write_pending && word_valid && word_match;
   assign act_release = act && act_room && (serve_top || act_store);
 
-  assign node_push = act && !serve_sent && !node_full;
+  assign node_push = act && !serve_sent && !node_full && !act_blocked;
   assign node_level = serve_level;
   assign node_index = serve_index;
 

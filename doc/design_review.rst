@@ -118,7 +118,13 @@ L-5    minor     Each memory clock buffer and the net it     The nets are named 
 L-6    minor     44 of the top's input ports reached logic   After the placement repairs, a buffer       sign-off ``electrical``
                  with no buffer between.                     behind each input that still reaches
                                                              logic, placed by its port.
-L-7    moderate  The stacked vias from the top's M5 straps   Open. A stack of at most four rows at 78    sign-off ``drc`` and ``ir``
-                 to M8 draw M6 1.6 um tall and V6 cuts 34    nm cured the DRC but raised IR drop to
-                 nm apart (24,229 DRC markers).              2.48%; more via area is needed.
+L-7    moderate  The stacked vias from the top's M5 straps   M6 straps (0.288 um, 10.8 um pitch) join    sign-off ``drc`` and ``ir``;
+                 to M8 draw M6 1.6 um tall and V6 cuts 34    the M5 straps to the M7 straps through      ``runs/corowa_mtb-grid-m6.rst``
+                 nm apart (24,229 DRC markers).              small arrays; the M5 straps widen to
+                                                             0.216 um. No stack from M5 to M8 remains.
+L-8    serious   A job's word write in a node's act step     The node waits in its act step, unsent,     ``make formal-compress_unit`` (order and
+                 sent the node without its store; the round  for the cycle that the write holds the      age proofs, 16-cycle bounded run)
+                 robin then served a younger pair of the     memory, and goes out with its store or
+                 same word, and the older node's retry       read (RTL change after freeze).
+                 waited on it (``wait_on_older_pair``).
 =====  ========  ==========================================  ==========================================  ===========================================

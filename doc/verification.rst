@@ -207,6 +207,41 @@ simulator gives the same wait at 9,772.5 ns and the same failure with the compar
 commit 3794d7d. With the slower clock during the constant load (commit 10ba0e2) the wait shows at 12,520.4 ns in
 Verilator, 12,033 cycles from START as before; the four-state simulator was not run on that bench.
 
+Formal check of the compression unit
+------------------------------------
+
+``make formal-compress_unit`` (``formal/``) checks the order of the pending-word lookups on ``compress_unit``
+alone, in SymbiYosys with z3. The unit's concurrent assertions are cut from a copy of its source, since the
+reader takes none, and the one that the check is about is restated beside the properties. The memory wrapper is
+replaced by a stub whose read data is free; it reaches only the digest path, which no property reads.
+
+======  ================================================================  ===========================
+Task    Property                                                          Engine
+======  ================================================================  ===========================
+order   once a node has gone out, no other context looks up its word      abc pdr, unbounded
+        before it does
+age     ``wait_on_older_pair``: a context waits only on an older pair     k-induction, depth 2
+trip    the same assertion without the helper invariants                  bounded, 16 cycles
+reach   covers of a wait, a match and a blocked store beside another      cover, 16 cycles
+        context at the same word
+======  ================================================================  ===========================
+
+The inputs follow the Interface and Specification pages: reset in the first cycle, S from 1 to 6 and held, a
+job's four beats in consecutive cycles for one free slot with at most eight jobs outstanding, a free context
+taking a stored job first, one leaf a row on a context running that row, and only the core's own chunks. Node
+digests, ``node_full`` and the order in which leaves finish are free. The age and trip tasks also assume, at one
+freely chosen word, that leaf indices stay below 2^12 and that the nodes at that word go out in the age order of
+their pairs, with none of a younger pair while an older one waits. That premise is the core's and is not proved
+here.
+
+On the frozen RTL the order proof and the bounded run failed: a job's word write in a node's act step sent the
+node without its store, the round robin served a younger pair of the same word, and the older node's retry waited
+on it (``wait_on_older_pair`` 14 cycles after reset, S = 1). The unit was changed so that the node waits in its
+act step for that cycle (design review, L-8), and all four tasks pass (3.5 min with two jobs). The check was
+therefore seen to fail on the unchanged unit, and it is in CI. Without the premise on younger pairs the induction
+fails at a helper invariant, but no trace was found in 10 minutes of bounded search, so the need for that premise
+is argued and not shown.
+
 Coverage and mutants
 --------------------
 

@@ -505,10 +505,10 @@ Bad input                                                           Result
 ==================================================================  ===================================================
 ``ports_setup_wns`` of ``flat_func_SS.txt`` set to -26.62           ``FAIL flat/func/SS/ports_setup_wns -26.62``, exit 1
 the line ``top_hold_wns`` taken out of ``flat_func_SS.txt``         ``FAIL ... unread: 'top_hold_wns'``, exit 1
-the old row ``flat/func/SS/ports_setup_wns`` back in the pending    ``FAIL ... listed in ..., but nothing under it
-list                                                                fails``, exit 1
-a reference file naming a register that does not exist              ``flow/flat.tcl`` stops with ``reference pin ...
-(``u_merger.entry_pair[9999]``)                                     not found``, exit 1
+the old row ``flat/func/SS/ports_setup_wns`` back in the pending    FAIL, listed but nothing under it fails, exit 1
+list
+a reference file naming a register that does not exist              ``flow/flat.tcl`` stops, reference pin not found,
+(``u_merger.entry_pair[9999]``)                                     exit 1
 ==================================================================  ===================================================
 
 The first three were run as ``python3 scripts/check_flat.py --build COPY --pending LIST``, the last as

@@ -3,13 +3,19 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-steps=(
+# The simulations and the sign-off command's function checks need no layout, so they run beside the
+# flow; the checks of the layouts follow it.
+beside_flow=(
   model-check
   unit
   reset-rtl
+  formal
+  leaf-wait
   function-mtb_core
   function-corowa_mtb
-  all
+)
+flow=(all)
+after_flow=(
   early-mtb_core
   early-corowa_mtb
   flow-ci
@@ -17,23 +23,70 @@ steps=(
   reset-netlist-mtb_core
   scan-mtb_core
   scan-corowa_mtb
+  eco-mtb_core
 )
 
-mkdir -p build/ci
+logs=build/ci
+mkdir -p "$logs"
+rm -f "$logs"/*.result
+
+run_step() {
+  local step=$1
+  local start
+  start=$(date +%s)
+  if make "$step" > "$logs/$step.log" 2>&1; then
+    echo "PASS $(( $(date +%s) - start ))" > "$logs/$step.result"
+  else
+    echo "FAIL $(( $(date +%s) - start ))" > "$logs/$step.result"
+  fi
+}
+
+run_serially() {
+  local step
+  for step in "$@"; do
+    run_step "$step"
+  done
+}
+
+# Beside the flow: the model, the unit benches and the formal check in one lane, the two function
+# checks in another. Each function check builds several simulations at once, so two side by side
+# would not fit in memory.
+run_serially model-check unit reset-rtl formal leaf-wait &
+side_jobs=$!
+run_serially function-mtb_core function-corowa_mtb &
+function_jobs=$!
+
+# After the flow, three lanes; after a failed flow each later step would build the missing layouts
+# on its own, so they go one by one.
+run_step all
+after_jobs=()
+if grep -q '^PASS' "$logs/all.result"; then
+  run_serially flow-ci eco-mtb_core &
+  after_jobs+=($!)
+  run_serially check-flat reset-netlist-mtb_core &
+  after_jobs+=($!)
+  run_serially early-mtb_core early-corowa_mtb scan-mtb_core scan-corowa_mtb &
+  after_jobs+=($!)
+else
+  run_serially "${after_flow[@]}"
+fi
+wait "$side_jobs" "$function_jobs" "${after_jobs[@]}"
+
 passed=0
 failed=0
-for step in "${steps[@]}"; do
-  start=$(date +%s)
-  if make "$step" > "build/ci/$step.log" 2>&1; then
-    result=PASS
-    passed=$((passed + 1))
+for step in "${beside_flow[@]}" "${flow[@]}" "${after_flow[@]}"; do
+  if [ -f "$logs/$step.result" ]; then
+    read -r result seconds < "$logs/$step.result"
   else
     result=FAIL
-    failed=$((failed + 1))
+    seconds=0
   fi
-  echo "$result $step ($(( $(date +%s) - start )) s)"
-  if [ "$result" = FAIL ]; then
-    tail -n 30 "build/ci/$step.log"
+  echo "$result $step ($seconds s)"
+  if [ "$result" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    tail -n 30 "$logs/$step.log"
   fi
 done
 

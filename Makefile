@@ -43,8 +43,10 @@ stage_sources = flow/$(2).tcl $(call level_sources,$(1)) \
   $(if $(filter cts,$(2)),flow/$(1)/clock.tcl) \
   $(if $(filter check,$(2)),tools/sdc_messages.tcl)
 
-$(BUILD_DIR)/%/synth.inputs: FORCE
-	@$(STAMP) $@ $(RTL) $(wildcard constraints/$*.*.sdc) /opt/signoff/sdc.tcl tools/synth.tcl flow/platform.tcl
+# Synthesis stamps are written while the Makefile is read: reached through the layout's pattern
+# rules, a stamp that a rule rewrites in the same run can leave the netlist remade for no change.
+synth_sources = $(RTL) $(wildcard constraints/$(1).*.sdc) /opt/signoff/sdc.tcl tools/synth.tcl flow/platform.tcl
+$(foreach level,$(LEVELS),$(shell $(STAMP) $(BUILD_DIR)/$(level)/synth.inputs $(call synth_sources,$(level))))
 
 $(foreach stage,$(STAGES),$(eval \
 $(BUILD_DIR)/%/$(stage).inputs: FORCE ; @$$(STAMP) $$@ $$(call stage_sources,$$*,$(stage))))

@@ -187,14 +187,15 @@ a spread of 330 ps in the tree.
 The row stream's pins are on the north edge above the west end, on M5. The other pins are on the west edge
 on M4, from north to south: ``scan_*``, the clocks, ``node_*``, the resets and ``reg_*``.
 
-The power grid has M1 and M2 rails, M5 straps (0.216 um) and M6 straps (0.288 um) over the top's cells,
-both at a 10.8 um pitch, M7 straps (0.544 um, 10.8 um pitch) over the whole block, and an M8 and M9 mesh
-(1.6 um, 20 um pitch) with the supply pins on M9. The top's cells are fed from M7 through the M6 straps,
-and the partitions' M6 pins join the M7 straps, each with vias at a 0.078 um cut pitch; M8 joins M9 at
-0.114 um. A stack from the M5 straps straight to M8, as first built, drew M6 as tall as the M8 strap (1.6 um
-against the 0.64 um that M6 allows across its direction) and V6 cuts 34 nm apart against 45; with fewer cuts
-it passed the rules but raised the drop over the top's 2% (``runs/corowa_mtb-grid-vias.rst``). The M6 straps
-take about 6.5% of the top's M6 routing resource. Signals route on M2 to M7, clock trunks on M6 and M7.
+The power grid has M1 and M2 rails, M5 straps (0.12 um) and M6 straps (0.16 um) over the top's cells, both
+at a 10.8 um pitch, M7 straps (0.544 um, 10.8 um pitch) over the whole block, and an M8 and M9 mesh (1.6 um,
+20 um pitch) with the supply pins on M9. The top's cells are fed from M7 through the M6 straps, and the
+partitions' M6 pins join the M7 straps, each with vias at a 0.078 um cut pitch; M8 joins M9 at 0.114 um. A
+stack from the M5 straps straight to M8, as first built, drew M6 as tall as the M8 strap (1.6 um against the
+0.64 um that M6 allows across its direction) and V6 cuts 34 nm apart against 45, and with fewer cuts it raised
+the drop over the top's 2% (``runs/corowa_mtb-grid-vias.rst``). The M6 straps start 6.0 um above the rows, so
+that none lies in the band just below the partitions' top edge, where the west end's nets turn into the strip;
+wider straps there overflowed that corner (``runs/corowa_mtb-grid-m6.rst``). Signals route on M2 to M7, clock trunks on M6 and M7.
 
 The outline is 1,315.170 x 170.100 um, about 7.7:1, against a planned 6:1 (about 950 x 160 um). The height is
 close to the plan's, and the width is not, because the partition holds more cells than the 52,000 of the plan: 80,099

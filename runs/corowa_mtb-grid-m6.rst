@@ -7,11 +7,12 @@ the 45 nm of V6.S.1-2-3 (``corowa_mtb-signoff-2.rst``). Stacks with fewer cuts p
 drop to 2.48%, over the top's 2% (``corowa_mtb-grid-vias.rst``). The connection needed more legal via area,
 not less.
 
-The grid now has M6 straps over the top's cells, 0.288 um wide at a 10.8 um pitch, which cross both the M5
-straps below them and the M7 straps above. M5 joins M6, and M6 joins M7 with V6 at a 0.078 um cut pitch, so the
-current reaches the cells through many small arrays instead of one stack per crossing. The M5 straps widen from
-0.12 to 0.216 um, since along them lay most of the resistance. There is no longer any connection from M5
-straight to M8.
+The grid now has M6 straps over the top's cells, which cross both the M5 straps below them and the M7 straps
+above. M5 joins M6, and M6 joins M7 with V6 at a 0.078 um cut pitch, so the current reaches the cells through
+many small arrays instead of one stack per crossing. There is no longer any connection from M5 straight to M8.
+The first grid of this kind (0.216 um M5, 0.288 um M6) routed on the partition of the frozen RTL but overflowed
+on the partition rebuilt after the compression unit's change; the committed grid has 0.12 um M5 straps and
+0.16 um M6 straps placed clear of the west end's exit (below).
 
 Choice of the straps
 --------------------
@@ -39,8 +40,8 @@ runs east on M2, M4 and M6. The chosen grid takes about 8 M6 straps across the s
 tracks, which leaves about 2,930 tracks at the west end's exit for the 2,716 nets that one placement sent there.
 Wider M5 straps cost vertical tracks only.
 
-Result
-------
+First build
+-----------
 
 The top was rebuilt from the floorplan on (commit 72ee533). Global route ends without overflow (M6 resource
 6.5% lower, its usage 18.3%); the router leaves no marker; the flow's last check meets setup at SS by 49.1 ps
@@ -61,3 +62,35 @@ Drop, router's analysis         4.34% / 4.67%               2.99% / 2.90%
 
 The flow check of the older layout was made before the check took output delays as sign-off does
 (``corowa_mtb-correlation.rst``), so its setup figure is not comparable with the new one.
+
+Second build
+------------
+
+With the partition rebuilt after the compression unit's change (its views move by a few picoseconds), the
+same grid overflowed at global route: 2,723 nets had to leave the west end, against the 2,885 tracks that the
+router counted, and the worst gcells (169%) lay at the partition's north-west corner (79.8, 116.3 um), where
+the west end's nets turn north and then east into the strip. Each grid below was placed and routed globally from
+the same netlist and views (four threads each, side by side):
+
+==========================================================  =====================  ==================
+Grid over the top's cells                                   Global route            Worst gcell
+==========================================================  =====================  ==================
+M5 0.216 um, M6 0.288 um at 1.0 um offset (first build)     overflow                169%
+M5 0.216 um, M6 0.288 um at 6.0 um offset                   overflow                170%
+M5 0.216 um, M6 0.16 um at 1.0 um offset                    overflow                169%
+M5 0.216 um, M6 0.16 um at 6.0 um offset                    overflow                166%
+M5 0.12 um, M6 0.288 um at 1.0 um offset                    overflow                152%
+M5 0.12 um, M6 0.288 um at 6.0 um offset                    overflow                161%
+M5 0.12 um, M6 0.16 um at 6.0 um offset (committed)         no overflow             119%
+M5 0.12 um, stacks to M8 (before the M6 straps)             no overflow             120%
+==========================================================  =====================  ==================
+
+The wider M5 strap in the channel beside the partition and the M6 straps in the strip both take tracks from
+the corner, and the offset of 6.0 um keeps M6 straps out of the band of rows just below the partition's top
+edge. The committed grid routes with no router marker, and the flow's last timing meets setup at SS by 8.8 ps
+and hold at FF by 6.5 ps (floorplan of commit 5c0e171; final stage of the top). On the router's analysis of
+that routed top the drop is 4.43% (VSS) and 4.56% (VDD), at the west end's north-east corner (73.7, 119.9 um),
+about the figures of the old stacks on their layout (4.34% and 4.67%, which sign-off read as 1.85% and 1.61%).
+The margin to the top's 2% is therefore small, and sign-off's ir check decides it; a grid that feeds that corner
+without taking its tracks (M6 straps below the partition's top edge only, with legal stacks elsewhere, read
+4.71% and 5.22% on the same layout) was not better.

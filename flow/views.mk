@@ -4,59 +4,37 @@
 # LEVEL-NAME for a revised one, whose top reads the partition's views of the same revision.
 VIEWS_DIR = $(BUILD_DIR)/views
 VIEW_REVISIONS = $(LEVELS)
-view_sources = flow/view_common.tcl $(call level_sources,$(1))
 
 view_level = $(firstword $(subst -, ,$(1)))
 view_partition = $(if $(filter corowa_mtb,$(call view_level,$(1))),mtb_core$(patsubst corowa_mtb%,%,$(1)))
+view_sources = flow/view_common.tcl $(call level_sources,$(call view_level,$(1)))
+view_env = LEVEL=$(call view_level,$(1)) REVISION=$(1)$(if $(call view_partition,$(1)), BLOCK_VIEWS=$(VIEWS_DIR)/$(call view_partition,$(1)))
+view_block_libs = $(foreach partition,$(call view_partition,$(1)),$(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(partition)/mtb_core_$(corner).lib))
+view_files = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(1)/$(2)_$(corner).lib) \
+  $(foreach mode,$(MODES),$(VIEWS_DIR)/$(1)/$(2)_$(mode).sdc) \
+  $(VIEWS_DIR)/$(1)/$(2).lef $(VIEWS_DIR)/$(1)/$(2).v $(VIEWS_DIR)/$(1)/$(2)_pg.v \
+  $(VIEWS_DIR)/$(1)/$(2)_SS_TT_FF.spef $(VIEWS_DIR)/$(1)/$(2).gds
+view_readbacks = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS_DIR)/logs/$(1)/readback_$(mode)_$(corner).pass))
 
 .PHONY: views $(addprefix views-,$(VIEW_REVISIONS))
 
 views: $(addprefix views-,$(VIEW_REVISIONS))
 
-# $(1) revision, $(2) level, $(3) the partition's revision at the top. Every view names the revision's
-# database first, so that a missing one is the error that make reports.
+# $(1) revision, $(2) level. The database and its GDS come first, so that a missing database is the
+# error that make reports. Reached first through a view instead, make 4.4 took the partition's
+# synthesis as out of date in a complete build, and reran the whole flow; it does the same for
+# checks_func.txt ahead of final/mtb_core.gds under one target.
 define view_rules
-views-$(1): $(VIEWS_DIR)/$(1)/manifest.txt
+views-$(1): $(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/final/$(2).gds $(VIEWS_DIR)/$(1)/manifest.txt
 
-$(VIEWS_DIR)/logs/$(1)/timing_%.inputs: FORCE
-	@$$(STAMP) $$@ flow/view_timing.tcl $(call view_sources,$(2))
-
+# netlists and the LEF abstract
 $(VIEWS_DIR)/logs/$(1)/layout.inputs: FORCE
-	@$$(STAMP) $$@ flow/view_layout.tcl $(call view_sources,$(2))
+	@$$(STAMP) $$@ flow/view_layout.tcl $(call view_sources,$(1))
 
-$(VIEWS_DIR)/logs/$(1)/sdc_%.inputs: FORCE
-	@$$(STAMP) $$@ flow/view_sdc.tcl $(call view_sources,$(2))
-
-$(VIEWS_DIR)/logs/$(1)/readback_%.inputs: FORCE
-	@$$(STAMP) $$@ flow/view_sdc_check.tcl tools/sdc_messages.tcl flow/platform.tcl
-
-$(1)_view_env = LEVEL=$(2) REVISION=$(1)$(if $(3), BLOCK_VIEWS=$(VIEWS_DIR)/$(3))
-$(1)_block_libs = $(if $(3),$(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(3)/mtb_core_$(corner).lib))
-
-# Liberty, one corner a session
-$(VIEWS_DIR)/$(1)/$(2)_%.lib: $(BUILD_DIR)/$(1)/final.odb $(VIEWS_DIR)/logs/$(1)/timing_%.inputs $$($(1)_block_libs)
+$(VIEWS_DIR)/$(1)/$(2).v $(VIEWS_DIR)/$(1)/$(2)_pg.v $(VIEWS_DIR)/$(1)/$(2).lef &: $(BUILD_DIR)/$(1)/final.odb \
+  $(VIEWS_DIR)/logs/$(1)/layout.inputs
 	mkdir -p $$(@D)
-	$$($(1)_view_env) CORNER=$$* $$(PIN) $$(ROUTER) flow/view_timing.tcl > $(VIEWS_DIR)/logs/$(1)/timing_$$*.log 2>&1
-
-# netlists and the LEF abstract, which is written last
-$(VIEWS_DIR)/$(1)/$(2).lef: $(BUILD_DIR)/$(1)/final.odb $(VIEWS_DIR)/logs/$(1)/layout.inputs
-	mkdir -p $$(@D)
-	$$($(1)_view_env) $$(PIN) $$(ROUTER) flow/view_layout.tcl > $(VIEWS_DIR)/logs/$(1)/layout.log 2>&1
-
-$(VIEWS_DIR)/$(1)/$(2).v $(VIEWS_DIR)/$(1)/$(2)_pg.v: $(VIEWS_DIR)/$(1)/$(2).lef
-
-# SDC, one mode a session, then read back on the written netlist in a fresh one
-$(VIEWS_DIR)/$(1)/$(2)_%.sdc: $(BUILD_DIR)/$(1)/final.odb $(VIEWS_DIR)/logs/$(1)/sdc_%.inputs $$($(1)_block_libs)
-	mkdir -p $$(@D)
-	$$($(1)_view_env) MODE=$$* $$(PIN) $$(ROUTER) flow/view_sdc.tcl > $(VIEWS_DIR)/logs/$(1)/sdc_$$*.log 2>&1
-
-# readback_MODE_CORNER: each corner in a session of its own, with its own libraries alone
-$(VIEWS_DIR)/logs/$(1)/readback_%.pass: $(VIEWS_DIR)/$(1)/$(2)_$$$$(firstword $$$$(subst _, ,$$$$*)).sdc \
-  $(VIEWS_DIR)/$(1)/$(2).v $(VIEWS_DIR)/logs/$(1)/readback_%.inputs $$($(1)_block_libs)
-	rm -f $$@
-	$$($(1)_view_env) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) $$(PIN) $$(ROUTER) \
-	  flow/view_sdc_check.tcl > $(VIEWS_DIR)/logs/$(1)/readback_$$*.log 2>&1
-	touch $$@
+	$(call view_env,$(1)) $$(PIN) $$(ROUTER) flow/view_layout.tcl > $(VIEWS_DIR)/logs/$(1)/layout.log 2>&1
 
 # The final stage extracts once, with the kit's single set of RC rules, so one SPEF serves every
 # corner; its name says so.
@@ -64,22 +42,53 @@ $(VIEWS_DIR)/$(1)/$(2)_SS_TT_FF.spef: $(BUILD_DIR)/$(1)/final.odb
 	mkdir -p $$(@D)
 	cp $(BUILD_DIR)/$(1)/final/$(2).spef $$@
 
-$(VIEWS_DIR)/$(1)/$(2).gds: $(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/final/$(2).gds
+$(VIEWS_DIR)/$(1)/$(2).gds: $(BUILD_DIR)/$(1)/final/$(2).gds
 	mkdir -p $$(@D)
 	cp $(BUILD_DIR)/$(1)/final/$(2).gds $$@
 
-$(1)_views = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(1)/$(2)_$(corner).lib) \
-  $(foreach mode,$(MODES),$(VIEWS_DIR)/$(1)/$(2)_$(mode).sdc) \
-  $(VIEWS_DIR)/$(1)/$(2).lef $(VIEWS_DIR)/$(1)/$(2).v $(VIEWS_DIR)/$(1)/$(2)_pg.v \
-  $(VIEWS_DIR)/$(1)/$(2)_SS_TT_FF.spef $(VIEWS_DIR)/$(1)/$(2).gds
-
-$(1)_readbacks = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS_DIR)/logs/$(1)/readback_$(mode)_$(corner).pass))
-
-$(VIEWS_DIR)/$(1)/manifest.txt: $$($(1)_views) $$($(1)_readbacks) scripts/view_manifest.py
-	python3 scripts/view_manifest.py --out $$@ $$($(1)_views)
+$(VIEWS_DIR)/$(1)/manifest.txt: $(call view_files,$(1),$(2)) $(call view_readbacks,$(1)) scripts/view_manifest.py
+	python3 scripts/view_manifest.py --out $$@ $(call view_files,$(1),$(2))
 endef
 
-# rules for each revision asked for, and for the partition revision that a top reads
+# Liberty, one corner a session: $(1) revision, $(2) level, $(3) corner
+define view_timing_rules
+$(VIEWS_DIR)/logs/$(1)/timing_$(3).inputs: FORCE
+	@$$(STAMP) $$@ flow/view_timing.tcl $(call view_sources,$(1))
+
+$(VIEWS_DIR)/$(1)/$(2)_$(3).lib: $(BUILD_DIR)/$(1)/final.odb $(VIEWS_DIR)/logs/$(1)/timing_$(3).inputs \
+  $(call view_block_libs,$(1))
+	mkdir -p $$(@D)
+	$(call view_env,$(1)) CORNER=$(3) $$(PIN) $$(ROUTER) flow/view_timing.tcl > $(VIEWS_DIR)/logs/$(1)/timing_$(3).log 2>&1
+endef
+
+# SDC, one mode a session: $(1) revision, $(2) level, $(3) mode
+define view_sdc_rules
+$(VIEWS_DIR)/logs/$(1)/sdc_$(3).inputs: FORCE
+	@$$(STAMP) $$@ flow/view_sdc.tcl $(call view_sources,$(1))
+
+$(VIEWS_DIR)/$(1)/$(2)_$(3).sdc: $(BUILD_DIR)/$(1)/final.odb $(VIEWS_DIR)/logs/$(1)/sdc_$(3).inputs \
+  $(call view_block_libs,$(1))
+	mkdir -p $$(@D)
+	$(call view_env,$(1)) MODE=$(3) $$(PIN) $$(ROUTER) flow/view_sdc.tcl > $(VIEWS_DIR)/logs/$(1)/sdc_$(3).log 2>&1
+endef
+
+# the written SDC read back on the written netlist in a fresh session, with one corner's libraries
+# alone: $(1) revision, $(2) level, $(3) mode, $(4) corner
+define view_readback_rules
+$(VIEWS_DIR)/logs/$(1)/readback_$(3)_$(4).inputs: FORCE
+	@$$(STAMP) $$@ flow/view_sdc_check.tcl tools/sdc_messages.tcl flow/platform.tcl
+
+$(VIEWS_DIR)/logs/$(1)/readback_$(3)_$(4).pass: $(VIEWS_DIR)/$(1)/$(2)_$(3).sdc $(VIEWS_DIR)/$(1)/$(2).v \
+  $(VIEWS_DIR)/logs/$(1)/readback_$(3)_$(4).inputs $(call view_block_libs,$(1))
+	rm -f $$@
+	$(call view_env,$(1)) MODE=$(3) CORNER=$(4) $$(PIN) $$(ROUTER) flow/view_sdc_check.tcl \
+	  > $(VIEWS_DIR)/logs/$(1)/readback_$(3)_$(4).log 2>&1
+	touch $$@
+endef
+
+# each revision asked for, and the partition revision that a top reads
 view_rule_revisions = $(sort $(VIEW_REVISIONS) $(foreach revision,$(VIEW_REVISIONS),$(call view_partition,$(revision))))
-$(foreach revision,$(view_rule_revisions),$(eval \
-  $(call view_rules,$(revision),$(call view_level,$(revision)),$(call view_partition,$(revision)))))
+$(foreach revision,$(view_rule_revisions),$(eval $(call view_rules,$(revision),$(call view_level,$(revision)))) \
+  $(foreach corner,$(CORNERS),$(eval $(call view_timing_rules,$(revision),$(call view_level,$(revision)),$(corner)))) \
+  $(foreach mode,$(MODES),$(eval $(call view_sdc_rules,$(revision),$(call view_level,$(revision)),$(mode))) \
+    $(foreach corner,$(CORNERS),$(eval $(call view_readback_rules,$(revision),$(call view_level,$(revision)),$(mode),$(corner))))))

@@ -3,8 +3,11 @@ import argparse
 import fnmatch
 import glob
 import os
+import pathlib
 import re
 import sys
+
+import pending
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
@@ -133,15 +136,33 @@ def read_settings(level):
 
 
 class Checker:
-    def __init__(self):
+    """Counts the checks; a failing check with a figure stands as pending if a row of the pending list
+    (key floorplan/LEVEL/LABEL) matches it, and a row under which nothing fails is a failure."""
+
+    def __init__(self, level, rows, source):
         self.passed = 0
         self.failed = 0
+        self.level = level
+        self.rows = rows
+        self.source = source
+        self.used = set()
 
-    def check(self, ok, label, detail):
-        print("%s %s: %s" % ("PASS" if ok else "FAIL", label, detail))
+    def check(self, ok, label, detail, figure=None):
+        key = "floorplan/%s/%s" % (self.level, label)
+        rows = [row for row in self.rows if fnmatch.fnmatchcase(key, row)]
         if ok:
+            print("PASS %s: %s" % (label, detail))
             self.passed += 1
+        elif rows and figure is not None:
+            self.used.update(rows)
+            print("PENDING %s: %s (%s)" % (label, detail, self.rows[rows[0]]))
         else:
+            print("FAIL %s: %s" % (label, detail))
+            self.failed += 1
+
+    def close(self):
+        for row in sorted(set(self.rows) - self.used):
+            print("FAIL %s: listed in %s, but nothing under it fails" % (row, self.source))
             self.failed += 1
 
 
@@ -247,6 +268,7 @@ def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block")
+    parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("def_file")
     args = parser.parse_args()
 
@@ -258,7 +280,8 @@ def main():
     design = read_def(args.def_file)
     dbu = design["dbu"]
     die = design["die"]
-    result = Checker()
+    rows = pending.read_rows(pathlib.Path(args.pending), "floorplan/%s/" % args.level)
+    result = Checker(args.level, rows, args.pending)
 
     # placement
     unplaced = [n for n, c in design["components"].items() if c["status"] == "UNPLACED"]
@@ -283,6 +306,7 @@ def main():
             "utilization",
             "%.1f%% of the free rows (%.0f of %.0f um2), target %.0f%% within %.0f points"
             % (utilization, cell_area, row_area - tap_area, target["utilization"], target["utilization_tolerance"]),
+            round(utilization, 1),
         )
     else:
         print("INFO utilization: %.1f%% of the free rows (%.0f of %.0f um2)" % (utilization, cell_area, row_area - tap_area))
@@ -415,6 +439,7 @@ def main():
         "%d of %d scan flops on the chains, %d twice" % (len(set(chained)), flops, len(chained) - len(set(chained))),
     )
 
+    result.close()
     print("%d passed, %d failed" % (result.passed, result.failed))
     return 1 if result.failed else 0
 

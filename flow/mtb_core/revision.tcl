@@ -325,7 +325,7 @@ proc trace_chain {port} {
     if {[string match SDFH* $master]} {
       incr flops
       set net [[$inst findITerm SI] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
       error "$port: chain runs through [$inst getName] ($master)"

@@ -2,6 +2,7 @@
 import argparse
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)(.*)$")
@@ -9,14 +10,16 @@ PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|FIRM|LOCKED|COVER)\s*\(\s*(-?\d+)\s+
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+MEMORY = re.compile(r"^fakeram")
 FLOP = re.compile(r"^(SDF|DFF|ASYNC|DHL|DLL)")
 # pins by which a cell drives a clock net: buffers, inverters and clock gates
 CLOCK_OUTPUTS = {"Y", "GCLK"}
 
 
 def read_def(path):
-    """components as name: (master, place), and clock nets as name: [(instance, pin)]"""
-    components, clock_nets = {}, {}
+    """components as name: (master, place), clock nets as name: [(instance, pin)], and the supply
+    nets' wiring as a count of each (net, segment)"""
+    components, clock_nets, supply = {}, {}, Counter()
     section = None
     statement = ""
     header = None
@@ -28,6 +31,9 @@ def read_def(path):
                 continue
             if text.startswith("NETS "):
                 section = "nets"
+                continue
+            if text.startswith("SPECIALNETS "):
+                section = "specialnets"
                 continue
             if text.startswith("END "):
                 section = None
@@ -52,11 +58,19 @@ def read_def(path):
                 if header is not None and header.endswith(";"):
                     take_net(header, clock_nets)
                     header = None
+            elif section == "specialnets":
+                if text.startswith("- "):
+                    supply_net = text.split()[1]
+                elif text.startswith(("+ ROUTED", "NEW", "+ FIXED")):
+                    segment = re.sub(r"^(\+ ROUTED|\+ FIXED|NEW)\s+", "", text).rstrip(" ;")
+                    supply[(supply_net, segment)] += 1
     if not components:
         sys.exit(f"{path}: no COMPONENTS section")
     if not clock_nets:
         sys.exit(f"{path}: no net with USE CLOCK")
-    return components, clock_nets
+    if not supply:
+        sys.exit(f"{path}: no wiring in SPECIALNETS")
+    return components, clock_nets, supply
 
 
 def take_net(header, clock_nets):
@@ -76,8 +90,8 @@ def main():
     parser.add_argument("--max-changed", type=int, default=300, help="most cells added or resized")
     arguments = parser.parse_args()
 
-    base, base_clocks = read_def(arguments.base)
-    revised, revised_clocks = read_def(arguments.revised)
+    base, base_clocks, base_supply = read_def(arguments.base)
+    revised, revised_clocks, revised_supply = read_def(arguments.revised)
     logic = lambda components: {name: item for name, item in components.items() if not PHYSICAL.match(item[0])}
     base, revised = logic(base), logic(revised)
 
@@ -87,6 +101,8 @@ def main():
     resized = [name for name in kept if base[name][0] != revised[name][0]]
     moved = [name for name in kept if base[name][1] != revised[name][1]]
     flops_moved = [name for name in moved if FLOP.match(base[name][0])]
+    memories_moved = [name for name in sorted(set(moved) | set(removed)) if MEMORY.match(base[name][0])]
+    supply_changed = sorted((base_supply - revised_supply) + (revised_supply - base_supply))
     new_clock_cells = sorted(clock_cells(revised_clocks) - clock_cells(base_clocks))
 
     # every added flop hangs on a clock net that the base already had
@@ -105,15 +121,19 @@ def main():
         ("flops moved", len(flops_moved), not flops_moved),
         ("new clock tree cells", len(new_clock_cells), not new_clock_cells),
         ("added flops off the base's clock nets", len(off_leaf), not off_leaf),
+        ("memories moved or removed", len(memories_moved), not memories_moved),
+        ("supply wiring segments in the base", sum(base_supply.values()), None),
+        ("supply wiring segments changed", len(supply_changed), not supply_changed),
     ]
     for label, figure, passes in rows:
         verdict = "" if passes is None else ("PASS" if passes else "FAIL")
         print(f"{label:40s} {figure:8d} {verdict}")
     for label, names in (("moved flop", flops_moved), ("new clock cell", new_clock_cells), ("off leaf", off_leaf),
+                         ("moved memory", memories_moved), ("supply wiring", [" ".join(item) for item in supply_changed]),
                          ("moved", sorted(set(moved) - set(flops_moved))), ("removed", removed)):
         for name in names[:40]:
             print(f"{label}: {name}")
-    if changed > arguments.max_changed or flops_moved or new_clock_cells or off_leaf:
+    if changed > arguments.max_changed or flops_moved or new_clock_cells or off_leaf or memories_moved or supply_changed:
         print("ECO CHECK FAIL")
         return 1
     print("ECO CHECK PASS")

@@ -33,7 +33,7 @@ def read_figures(path):
     return figures
 
 
-def items(build):
+def items(build, key):
     """(key, figure, verdict) for every figure; verdict True, False or the reason it is unread."""
     found = []
 
@@ -51,7 +51,7 @@ def items(build):
     for mode in MODES:
         for corner in CORNERS:
             path = build / f"flat_{mode}_{corner}.txt"
-            prefix = f"flat/{mode}/{corner}"
+            prefix = f"{key}/{mode}/{corner}"
             for name in TIMING_COUNTS:
                 take(f"{prefix}/{name}", path, name, lambda value: value == 0)
             for name in TIMING_SUMMARY:
@@ -66,7 +66,7 @@ def items(build):
     for level in ("mtb_core", "corowa_mtb", "flat"):
         for corner in CORNERS:
             path = build / f"clock_{level}_{corner}.txt"
-            prefix = f"flat/clock/{level}/{corner}"
+            prefix = f"{key}/clock/{level}/{corner}"
             clocks = ["clk_core"] if level == "mtb_core" else ["clk_core", "clk_reg"]
             for clock in clocks:
                 for name in CLOCK_FIGURES:
@@ -85,18 +85,19 @@ def items(build):
                         take(f"{prefix}/{partition}_tap_path_skew", path, f"{partition}_tap_path_skew", present)
 
     for name in FLOORPLAN_FIGURES:
-        take(f"flat/floorplan/{name}", build / "floorplan.txt", name, present)
+        take(f"{key}/floorplan/{name}", build / "floorplan.txt", name, present)
     return found
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/flat")
+    parser.add_argument("--key", default="flat", help="first part of the items' keys, flat-eco for the revision")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    rows = pending.read_rows(pathlib.Path(args.pending), "flat/")
-    failed = pending.judge(items(pathlib.Path(args.build)), rows, args.pending, 50)
+    rows = pending.read_rows(pathlib.Path(args.pending), f"{args.key}/")
+    failed = pending.judge(items(pathlib.Path(args.build), args.key), rows, args.pending, 50)
     print(f"flat checks: {failed} failing" if failed else "flat checks: pass")
     return 1 if failed else 0
 

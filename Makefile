@@ -21,7 +21,8 @@ STAMP = python3 scripts/stamp.py
 export BUILD_DIR THREADS
 
 .PHONY: all check-floorplan early flow-ci images signoff FORCE abstract-mtb_core \
-  $(foreach level,$(LEVELS),synth-$(level) $(foreach stage,$(STAGES) gds check equivalence early signoff,$(stage)-$(level)))
+  $(foreach level,$(LEVELS),synth-$(level) $(foreach stage,$(STAGES) gds check equivalence early signoff,$(stage)-$(level))) \
+  signoff-mtb_core-eco signoff-corowa_mtb-eco
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -176,15 +177,23 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD_DIR)/%/place.odb
 
 early-corowa_mtb: abstract-mtb_core
 
-# the whole sign-off, one level at a time, the partition first; SIGNOFF_JOBS checks side by side
+# The whole sign-off, one level at a time, the partition first: the base pair, then the revision's.
+# A top's run reads its partition's run from the same build folder. SIGNOFF_JOBS checks side by side.
 SIGNOFF_JOBS ?= 4
-signoff: signoff-mtb_core signoff-corowa_mtb
+.NOTPARALLEL: signoff
+signoff: signoff-mtb_core signoff-corowa_mtb signoff-mtb_core-eco signoff-corowa_mtb-eco
 
 signoff-mtb_core: gds-mtb_core
 	$(SIGNOFF) signoff/mtb_core.toml -j $(SIGNOFF_JOBS)
 
 signoff-corowa_mtb: gds-corowa_mtb abstract-mtb_core
 	$(SIGNOFF) signoff/corowa_mtb.toml -j $(SIGNOFF_JOBS)
+
+signoff-mtb_core-eco: gds-mtb_core-eco revision
+	$(SIGNOFF) signoff/mtb_core-eco.toml -j $(SIGNOFF_JOBS)
+
+signoff-corowa_mtb-eco: gds-corowa_mtb-eco abstract-mtb_core-eco revision
+	$(SIGNOFF) signoff/corowa_mtb-eco.toml -j $(SIGNOFF_JOBS)
 
 include tests/tests.mk
 include tests/reset/reset.mk
@@ -193,4 +202,5 @@ include flow/flat.mk
 include formal/formal.mk
 include eco/eco.mk
 include flow/revision.mk
+include flow/revision_top.mk
 include flow/views.mk

@@ -63,6 +63,14 @@ Command                            Effect
 ``make clock-report``              clock insertion and skew of each level and flat at SS and FF, ``build/flat/clock_*``
 ``make floorplan-figures``         utilization, gaps and SLVT share of both final DEFs, ``build/flat/floorplan.txt``
 ``make check-flat``                all three, then ``scripts/check_flat.py``
+``make eco-mtb_core``              the revision ECO of the partition and its checks (see Revision ECO)
+``make abstract-mtb_core-eco``     the revised partition's LEF and Liberty views, held to the base's abstract
+``make gds-corowa_mtb-eco``        the revised top's GDS: the base top's DEF with the revised partition's GDS
+``make check-corowa_mtb-eco``      the top's timing and constraint checks with the revised partition's views
+``make top-eco``                   both of the above
+``make check-flat-eco``            ``check-flat`` on the revised partition and top, ``build/flat-eco/``
+``make check-floorplan-eco``       ``scripts/check_floorplan.py`` on the revised partition's final DEF
+``make signoff``                   the sign-off of both levels, then of both levels of the revision
 =================================  =====================================================================================
 
 ``BUILD_DIR`` (default ``build``) and ``THREADS`` (default 8, passed to every tool) may be set on the command
@@ -633,7 +641,41 @@ repair (``tools/revision_hooks.tcl``).
 
 ``scripts/check_eco.py`` compares the revised final DEF with the base's, fill and taps left out. It fails over
 300 cells added or resized, on any flop moved, on a new cell that drives a clock net and on a new flop whose
-clock net the base lacks. The results are in ``runs/mtb_core-revision-eco.rst``.
+clock net the base lacks. It also fails on a memory that moved or went and on any change of the supply nets'
+wiring, since the power grid is frozen and sign-off's frozen table has no item for it. The results are in
+``runs/mtb_core-revision-eco.rst``.
+
+Revised top
+~~~~~~~~~~~
+
+The ECO leaves the partition's outline, pins and obstructions as they were, so the revised top is the base top's
+layout with the revised partition's views and GDS, in ``build/corowa_mtb-eco/`` (``flow/revision_top.mk``):
+
+===========  ==============================================  =================================================
+Step         Script                                          Result
+===========  ==============================================  =================================================
+views        ``flow/abstract.tcl``, ``LEVEL=mtb_core-eco``   ``build/mtb_core-eco/views/``, as the base's views
+LEF check    ``scripts/compare_lef.py``                      ``views/lef_check.txt``, only if outline, pins and
+                                                             obstructions equal the base's abstract
+top          copies of the base top's final files            ``final.odb``, ``final/corowa_mtb.{def,v,spef}``,
+                                                             ``synth/corowa_mtb.v``, ``final_checks.txt``
+gds          ``scripts/merge_gds.py``                        ``final/corowa_mtb.gds``, the base top's DEF with
+                                                             the revised partition's GDS in its six instances
+check        ``flow/check.tcl``, ``LEVEL=corowa_mtb-eco``    ``checks_MODE.txt``, with the revised views
+===========  ==============================================  =================================================
+
+The top's check reads the base top's database through ``flow/corowa_mtb-eco/setup.tcl``, which takes the top's
+settings and puts the revised partition's views in place of the base's. The top's list of LEF files names the
+revised abstract, and the GDS merge waits for the LEF check. The top's synthesized netlist is copied as well,
+since the patches touch no module of the top, and the top's synthesis reads the partition as a black box.
+
+The revision's flat timing, clock reports and floorplan figures (``make check-flat-eco``) are the base's rules
+of ``flow/flat.mk``, run on a folder of links, ``build/levels-eco/``, in which ``mtb_core``, ``corowa_mtb`` and
+``flat`` lead to ``mtb_core-eco``, ``corowa_mtb-eco`` and ``flat-eco``. ``scripts/check_flat.py`` names their
+items ``flat-eco/...``, so ``signoff/pending`` can list a miss of the revision apart from the base's. The scan
+shift test of the revised top (``make scan-corowa_mtb-eco``) traces the top's chains through the revised
+partition's netlist with the chain lengths of its revision log, and ``make reset-netlist-mtb_core-eco`` runs the
+four-state reset simulation on the revised partition's netlist.
 
 Results
 -------

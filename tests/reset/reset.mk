@@ -22,7 +22,7 @@ CELL_VARIANTS = $(foreach vt,L SL,$(patsubst %.v,$(RESET_BUILD)/cells/%_$(vt).v,
 reset_run = timeout $(RESET_TIMEOUT) $(PIN) $(SIMULATOR) -f $(2) $(SIMULATOR_TOP) $(1)_reset_tb \
   $(SIMULATOR_SEED) $(RESET_SEED) $(SIMULATOR_THREADS) $(RESET_THREADS) $(4) $(RESET_PLUSARGS) > $(3) 2>&1
 
-.PHONY: reset-rtl reset-netlist-mtb_core
+.PHONY: reset-rtl reset-netlist-mtb_core reset-netlist-mtb_core-eco
 
 reset-rtl: $(if $(RESET_FAULT),$(RESET_BUILD)/fault/node_out.sv)
 	@mkdir -p $(RESET_BUILD)
@@ -35,14 +35,22 @@ reset-rtl: $(if $(RESET_FAULT),$(RESET_BUILD)/fault/node_out.sv)
 	tests/reset/verdict.sh mtb_core rtl$(if $(RESET_FAULT),-fault) $(RESET_BUILD)/mtb_core_rtl.log $$? || status=1; \
 	exit $$status
 
-# the final netlist is read where the layout left it; this target never builds it
-reset-netlist-mtb_core: $(CELL_VARIANTS)
-	@test -n "$(CELL_MODELS)" || { echo "reset mtb_core netlist: FAIL, no cell models in '$(CELL_DIR)'"; exit 1; }
-	@test -s $(RESET_NETLIST) || { echo "reset mtb_core netlist: FAIL, $(RESET_NETLIST) is missing"; exit 1; }
+# The final netlist is read where the layout left it; this target never builds it. The revision's
+# run reads the revised partition's netlist.
+RESET_ECO_NETLIST = $(BUILD_DIR)/mtb_core-eco/final/mtb_core.v
+reset-netlist-mtb_core: RESET_RUN = mtb_core_netlist
+reset-netlist-mtb_core: RESET_KIND = netlist
+reset-netlist-mtb_core-eco: RESET_NETLIST = $(RESET_ECO_NETLIST)
+reset-netlist-mtb_core-eco: RESET_RUN = mtb_core-eco_netlist
+reset-netlist-mtb_core-eco: RESET_KIND = revised netlist
+
+reset-netlist-mtb_core reset-netlist-mtb_core-eco: $(CELL_VARIANTS)
+	@test -n "$(CELL_MODELS)" || { echo "reset mtb_core $(RESET_KIND): FAIL, no cell models in '$(CELL_DIR)'"; exit 1; }
+	@test -s $(RESET_NETLIST) || { echo "reset mtb_core $(RESET_KIND): FAIL, $(RESET_NETLIST) is missing"; exit 1; }
 	@printf '%s\n' $(CELL_MODELS) $(CELL_VARIANTS) $(RESET_MODELS) $(RESET_NETLIST) tests/reset/mtb_core_reset_tb.sv \
-	  > $(RESET_BUILD)/mtb_core_netlist.f
-	@$(call reset_run,mtb_core,$(RESET_BUILD)/mtb_core_netlist.f,$(RESET_BUILD)/mtb_core_netlist.log,$(SIMULATOR_GATES)); \
-	tests/reset/verdict.sh mtb_core netlist $(RESET_BUILD)/mtb_core_netlist.log $$?
+	  > $(RESET_BUILD)/$(RESET_RUN).f
+	@$(call reset_run,mtb_core,$(RESET_BUILD)/$(RESET_RUN).f,$(RESET_BUILD)/$(RESET_RUN).log,$(SIMULATOR_GATES)); \
+	tests/reset/verdict.sh mtb_core "$(RESET_KIND)" $(RESET_BUILD)/$(RESET_RUN).log $$?
 
 $(RESET_BUILD)/cells/%_L.v: $(CELL_DIR)/%.v
 	@mkdir -p $(@D)

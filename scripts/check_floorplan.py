@@ -116,7 +116,9 @@ def read_def(path):
     nets = {}
     for statement in statements(text, "NETS"):
         name = unescape(statement.split()[1])
-        nets[name] = [(unescape(c), unescape(p)) for c, p in re.findall(r"\( (\S+) (\S+) \)", statement)]
+        # the connections alone: a routed net's wiring follows them, with points in the same brackets
+        connections = statement.split(" + ")[0]
+        nets[name] = [(unescape(c), unescape(p)) for c, p in re.findall(r"\( (\S+) (\S+) \)", connections)]
     design["nets"] = nets
     design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW) (M\d+) ", text[text.find("SPECIALNETS"):]))
     return design

@@ -8,11 +8,10 @@ synth = "build/corowa_mtb-eco/synth/corowa_mtb.v"
 def = "build/corowa_mtb-eco/final/corowa_mtb.def"
 gds = "build/corowa_mtb-eco/final/corowa_mtb.gds"
 
-# the top's logic is unchanged; only the partitions' views and the tap buffers may differ
-[frozen]
-start = "build/corowa_mtb/final/corowa_mtb.def"
-keep = ["logic", "ports", "pins", "pin_order", "outline"]
-reason = "the change is inside the partitions; the top keeps its netlist, pins and outline"
+# The top's layout is the base's, copied whole, with the revised partition's views and GDS. It has
+# no [frozen] table: sign-off stops one whose start is the final layout itself ("frozen.start is the
+# final layout itself"), and the copy is exact by construction, while scripts/compare_lef.py holds
+# the partition's outline, pins and obstructions to the base's (make abstract-mtb_core-eco).
 
 # revision targets: the workload's rate at L = 8 as on the base. The longest leaf wait (at most 64
 # cycles) is held by the issue select's assertion in every run and measured by make leaf-wait.

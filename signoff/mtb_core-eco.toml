@@ -8,13 +8,21 @@ synth = "build/mtb_core-eco/synth/mtb_core.v"
 def = "build/mtb_core-eco/final/mtb_core.def"
 gds = "build/mtb_core-eco/final/mtb_core.gds"
 
-# The change adds the issue select's new flops (the kind and aging flops and the timer) and the
-# engine's start_compress register, which the base netlist does not hold since nothing read it.
+# The revision keeps the base's clock tree, memories, outline and pins, and every other cell where it
+# stood. The new flops hang on existing clock leaves, which clock_tree counts as changed sinks; the
+# edits removed 17 gates of the old grant cones, and legalization moved two resized cells. The power
+# grid has no item of its own, and layers would take every wire of M1 to M6, where the changed nets
+# are routed again, so scripts/check_eco.py compares the supply wiring (make check-eco-mtb_core).
 [frozen]
 start = "build/mtb_core/final/mtb_core.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["*u_issue*compression_q*", "*u_issue*aged_q*", "*u_issue*timer_q*", "*start_compress_q*"]
-reason = "clock tree, macros, grid, outline and pins stay as routed; new flops join existing clock leaves and no existing cell moves"
+except = ["*u_issue*compression_q*", "*u_issue*aged_q*", "*u_issue*timer_q*", "*start_compress_q*",
+  "u_engine.u_issue._568_", "u_engine.u_issue._570_", "u_engine.u_issue._571_", "u_engine.u_issue._575_",
+  "u_engine.u_issue._576_", "u_engine.u_issue._577_", "u_engine.u_issue._578_", "u_engine.u_issue._579_",
+  "u_engine.u_issue._590_", "u_engine.u_issue._591_", "u_engine.u_issue._592_", "u_engine.u_issue._593_",
+  "u_engine.u_issue._594_", "u_engine.u_issue._595_", "u_engine.u_issue._596_", "u_engine.u_issue._597_",
+  "u_engine.u_issue._598_", "remap13043", "u_engine._3402_"]
+reason = "new flops on existing clock leaves, gates of the old grant cones that nothing reads any more, and two resized cells that legalization moved, one by a site and one by a row"
 
 # revision targets: the workload's rate at L = 8 as on the base. The longest leaf wait (at most 64
 # cycles) is held by the issue select's assertion in every run and measured by make leaf-wait.

@@ -606,6 +606,24 @@ residue candidate, the pending word's address bit, the distributor's round robin
 that the base's draw did not hold: bit 3 of a spine stage's level stuck at 0 and the row tile's restart term
 ``!write_valid`` stuck at 0.
 
+Netlists of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan shift test and the four-state reset simulation run on the revised netlists as on the base's, each
+with its own target: ``make scan-mtb_core-eco`` on the revised partition, ``make scan-corowa_mtb-eco`` on the
+top's final netlist with the revised partition in its six instances, and ``make reset-netlist-mtb_core-eco`` on
+the revised partition. The scan targets take the partition's chain lengths from the revision stage's log, in
+which the new flops lengthen one chain by 15. ``SCAN_BREAK`` and ``RESET_FAULT`` act on the base's targets alone.
+The results on the layouts of ``runs/corowa_mtb-revision-top.rst``:
+
+=================================  ==========================================================================
+Run                                Result
+=================================  ==========================================================================
+``scan-mtb_core-eco``, seed 1      PASS, 4 chains, chain 1 of 2,836 flops, 15 more than the base's
+``scan-corowa_mtb-eco``, seed 1    PASS, 8 chains, chain 1 of 18,807 flops (2,836 in each partition)
+``reset-netlist-mtb_core-eco``     PASS, 416 samples
+=================================  ==========================================================================
+
 Running
 -------
 

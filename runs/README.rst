@@ -34,9 +34,11 @@ corowa_mtb, first whole sign-off        ``corowa_mtb-signoff-1.rst``         sig
 corowa_mtb, input buffers by the ports  ``corowa_mtb-west-end.rst``          final           +5.1      0         +7.0     0             0    9,608
 corowa_mtb, second whole sign-off       ``corowa_mtb-signoff-2.rst``         sign-off        +23.2     -         +7.3     -             0    9,612
 mtb_core, third whole sign-off          ``mtb_core-signoff-3.rst``           sign-off        +39.5     -         +6.3     -             0    12,734
-corowa_mtb, grid vias at 78 nm (trial)  ``corowa_mtb-grid-vias.rst``        final           +3.6      0         +6.7     0             0    9,252
-corowa_mtb, check with sign-off timing   ``corowa_mtb-correlation.rst``       check           +23.3     0         +7.3     -             -    -
+corowa_mtb, grid vias at 78 nm (trial)  ``corowa_mtb-grid-vias.rst``         final           +3.6      0         +6.7     0             0    9,252
+corowa_mtb, check with sign-off timing  ``corowa_mtb-correlation.rst``       check           +23.3     0         +7.3     -             -    -
 mtb_core, revision ECO                  ``mtb_core-revision-eco.rst``        final           +18.3     0         +6.3     -             0    12,813
+mtb_core, revision ECO, rebuilt base    ``corowa_mtb-revision-top.rst``      final           +10.7     0         +6.5     -             0    12,876
+corowa_mtb, revised top                 ``corowa_mtb-revision-top.rst``      check           +9.2      0         +6.1     -             0    9,278
 ======================================  ===================================  ==============  ========  ========  =======  ============  ===  ==========
 
 A dash is a figure that the run did not reach or that was not kept.

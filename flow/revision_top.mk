@@ -73,7 +73,7 @@ scan-corowa_mtb-eco: $(TOP_ECO)/final.odb $(ECO)/final.odb
 
 # the floorplan and scan targets on the revised partition's final DEF
 check-floorplan-eco: $(ECO)/final.odb
-	python3 scripts/check_floorplan.py --level mtb_core $(ECO)/final/mtb_core.def
+	python3 scripts/check_floorplan.py --level mtb_core --key floorplan/mtb_core-eco $(ECO)/final/mtb_core.def
 
 # Flat timing, clock reports and floorplan figures of the revised partition and top (flow/flat.mk).
 # Their scripts read the levels from BUILD_DIR/mtb_core and BUILD_DIR/corowa_mtb and write to

@@ -141,16 +141,16 @@ class Checker:
     """Counts the checks; a failing check with a figure stands as pending if a row of the pending list
     (key floorplan/LEVEL/LABEL) matches it, and a row under which nothing fails is a failure."""
 
-    def __init__(self, level, rows, source):
+    def __init__(self, prefix, rows, source):
         self.passed = 0
         self.failed = 0
-        self.level = level
+        self.prefix = prefix
         self.rows = rows
         self.source = source
         self.used = set()
 
     def check(self, ok, label, detail, figure=None):
-        key = "floorplan/%s/%s" % (self.level, label)
+        key = "%s/%s" % (self.prefix, label)
         rows = [row for row in self.rows if fnmatch.fnmatchcase(key, row)]
         if ok:
             print("PASS %s: %s" % (label, detail))
@@ -271,6 +271,7 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--key", help="first part of the items' keys, floorplan/LEVEL by default")
     parser.add_argument("def_file")
     args = parser.parse_args()
 
@@ -282,8 +283,9 @@ def main():
     design = read_def(args.def_file)
     dbu = design["dbu"]
     die = design["die"]
-    rows = pending.read_rows(pathlib.Path(args.pending), "floorplan/%s/" % args.level)
-    result = Checker(args.level, rows, args.pending)
+    prefix = args.key or "floorplan/%s" % args.level
+    rows = pending.read_rows(pathlib.Path(args.pending), prefix + "/")
+    result = Checker(prefix, rows, args.pending)
 
     # placement
     unplaced = [n for n, c in design["components"].items() if c["status"] == "UNPLACED"]

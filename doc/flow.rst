@@ -676,7 +676,9 @@ of ``flow/flat.mk``, run on a folder of links, ``build/levels-eco/``, in which `
 items ``flat-eco/...``, so ``signoff/pending`` can list a miss of the revision apart from the base's. The scan
 shift test of the revised top (``make scan-corowa_mtb-eco``) traces the top's chains through the revised
 partition's netlist with the chain lengths of its revision log, and ``make reset-netlist-mtb_core-eco`` runs the
-four-state reset simulation on the revised partition's netlist.
+four-state reset simulation on the revised partition's netlist. The revised partition has no placed DEF, so
+``make check-floorplan-eco`` holds its final DEF to the floorplan and scan targets, under items named
+``floorplan/mtb_core-eco/...``. Results are in ``runs/corowa_mtb-revision-top.rst``.
 
 Results
 -------

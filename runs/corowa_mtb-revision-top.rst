@@ -109,7 +109,8 @@ Other checks
 
 ``make check-floorplan-eco`` on the revised partition's final DEF passed 16 items and failed one, the
 utilization, at 67.8% of the free rows against 62% within 4 points. The base's final DEF gives 67.7% and its
-placed DEF 67.1%, so the base's ``make check-floorplan`` fails the same item on the rebuilt partition. The scan
+placed DEF 67.1%, so the base's ``make check-floorplan`` fails the same item on the rebuilt partition. Both
+misses are listed in ``signoff/pending``, the revision's under ``floorplan/mtb_core-eco/utilization``. The scan
 shift tests of the revised partition and top and the reset simulation of the revised netlist passed (see the
 verification document, Netlists of the revision).
 

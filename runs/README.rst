@@ -5,40 +5,46 @@ Each row is a run that decided something, in order. Figures are from the last st
 setup at SS, the worst hold at FF, the global route's overflow, the router's markers, and the cell area of the
 level without its memories or partitions, in um2. Each record holds the cause and the fix.
 
-======================================  ===================================  ==============  ========  ========  =======  ============  ===  ==========
-Run                                     Record                               Stage           WNS (ps)  TNS (ps)  Hold FF  Overflow      DRC  Area (um2)
-======================================  ===================================  ==============  ========  ========  =======  ============  ===  ==========
-mtb_core, memories abutting             ``mtb_core-memory-gap.rst``          route           +27.4     0         +4.1     0             2    -
-mtb_core, 0.54 um gap                   ``mtb_core-memory-gap.rst``          route, stopped  -         -         -        0             -    -
-mtb_core, tree aimed at FF only         ``mtb_core-memory-branch.rst``       cts             -0.1      -         +6.1     -             -    -
-mtb_core, default area price            ``mtb_core-vt-mix.rst``              cts             -47.2     -5,348    +2.4     -             -    12,551
-mtb_core, area price 10                 ``mtb_core-vt-mix.rst``              final           +17.2     0         +7.3     0             0    12,876
-mtb_core, SLVT limit                    ``mtb_core-vt-mix.rst``              final           +34.2     0         +8.2     0             0    13,137
-corowa_mtb, first tree                  ``corowa_mtb-clock-tree.rst``        cts             -81.0     -         -114.2   -             -    -
-corowa_mtb, first spine stage free      ``corowa_mtb-west-end.rst``          groute          -         -         -        1,004 gcells  -    -
-corowa_mtb, LVT tree                    ``corowa_mtb-clock-tree.rst``        groute          -83.2     -18,899   -50.3    0             -    -
-corowa_mtb, SLVT tree                   ``corowa_mtb-partition-tracks.rst``  route, stopped  -14.6     -         -5.5     0             -    -
-mtb_core, first whole sign-off          ``mtb_core-signoff-1.rst``           sign-off        +35.4     -         +8.1     -             0    -
-mtb_core, SLVT tree, pin in the middle  ``mtb_core-memory-branch.rst``       final           +24.1     0         +6.1     0             0    12,818
-corowa_mtb, branch in the views         ``corowa_mtb-clock-tree.rst``        final           +4.8      0         +6.0     0             0    -
-corowa_mtb, branch out of the views     ``corowa_mtb-clock-tree.rst``        final           +12.1     0         +6.2     0             0    9,887
-mtb_core, input buffers kept            ``mtb_core-port-buffers.rst``        final           +28.1     0         +6.3     0             0    12,797
-corowa_mtb, input buffers kept          ``mtb_core-port-buffers.rst``        route, stopped  -74.7     -         +5.3     0             -    -
-corowa_mtb, input buffers               ``corowa_mtb-west-end.rst``          groute          -         -         -        overflow      -    -
-corowa_mtb, no port buffers             ``mtb_core-port-buffers.rst``        final           +0.03     0         +6.0     0             0    10,010
-corowa_mtb, strip 30 um, new scan       ``corowa_mtb-west-end.rst``          groute          -         -         -        2,716 nets    -    -
-corowa_mtb, tap stage (trial)           ``corowa_mtb-clock-taps.rst``        final           +1.5      0         +6.1     0             0    -
-corowa_mtb, strip 40 um, tap stage      ``corowa_mtb-clock-taps.rst``        final           +6.3      0         +6.3     0             0    9,503
-mtb_core, second whole sign-off         ``mtb_core-signoff-2.rst``           sign-off        +39.5     -         +6.3     -             0    -
-corowa_mtb, first whole sign-off        ``corowa_mtb-signoff-1.rst``         sign-off        +11.2     -         +5.4     -             -    -
-corowa_mtb, input buffers by the ports  ``corowa_mtb-west-end.rst``          final           +5.1      0         +7.0     0             0    9,608
-corowa_mtb, second whole sign-off       ``corowa_mtb-signoff-2.rst``         sign-off        +23.2     -         +7.3     -             0    9,612
-mtb_core, third whole sign-off          ``mtb_core-signoff-3.rst``           sign-off        +39.5     -         +6.3     -             0    12,734
-corowa_mtb, grid vias at 78 nm (trial)  ``corowa_mtb-grid-vias.rst``         final           +3.6      0         +6.7     0             0    9,252
-corowa_mtb, check with sign-off timing  ``corowa_mtb-correlation.rst``       check           +23.3     0         +7.3     -             -    -
-mtb_core, revision ECO                  ``mtb_core-revision-eco.rst``        final           +18.3     0         +6.3     -             0    12,813
-mtb_core, revision ECO, rebuilt base    ``corowa_mtb-revision-top.rst``      final           +10.7     0         +6.5     -             0    12,876
-corowa_mtb, revised top                 ``corowa_mtb-revision-top.rst``      check           +9.2      0         +6.1     -             0    9,278
-======================================  ===================================  ==============  ========  ========  =======  ============  ===  ==========
+========================================  ===================================  ==============  ========  ========  =======  ============  ===  ==========
+Run                                       Record                               Stage           WNS (ps)  TNS (ps)  Hold FF  Overflow      DRC  Area (um2)
+========================================  ===================================  ==============  ========  ========  =======  ============  ===  ==========
+mtb_core, memories abutting               ``mtb_core-memory-gap.rst``          route           +27.4     0         +4.1     0             2    -
+mtb_core, 0.54 um gap                     ``mtb_core-memory-gap.rst``          route, stopped  -         -         -        0             -    -
+mtb_core, tree aimed at FF only           ``mtb_core-memory-branch.rst``       cts             -0.1      -         +6.1     -             -    -
+mtb_core, default area price              ``mtb_core-vt-mix.rst``              cts             -47.2     -5,348    +2.4     -             -    12,551
+mtb_core, area price 10                   ``mtb_core-vt-mix.rst``              final           +17.2     0         +7.3     0             0    12,876
+mtb_core, SLVT limit                      ``mtb_core-vt-mix.rst``              final           +34.2     0         +8.2     0             0    13,137
+corowa_mtb, first tree                    ``corowa_mtb-clock-tree.rst``        cts             -81.0     -         -114.2   -             -    -
+corowa_mtb, first spine stage free        ``corowa_mtb-west-end.rst``          groute          -         -         -        1,004 gcells  -    -
+corowa_mtb, LVT tree                      ``corowa_mtb-clock-tree.rst``        groute          -83.2     -18,899   -50.3    0             -    -
+corowa_mtb, SLVT tree                     ``corowa_mtb-partition-tracks.rst``  route, stopped  -14.6     -         -5.5     0             -    -
+mtb_core, first whole sign-off            ``mtb_core-signoff-1.rst``           sign-off        +35.4     -         +8.1     -             0    -
+mtb_core, SLVT tree, pin in the middle    ``mtb_core-memory-branch.rst``       final           +24.1     0         +6.1     0             0    12,818
+corowa_mtb, branch in the views           ``corowa_mtb-clock-tree.rst``        final           +4.8      0         +6.0     0             0    -
+corowa_mtb, branch out of the views       ``corowa_mtb-clock-tree.rst``        final           +12.1     0         +6.2     0             0    9,887
+mtb_core, input buffers kept              ``mtb_core-port-buffers.rst``        final           +28.1     0         +6.3     0             0    12,797
+corowa_mtb, input buffers kept            ``mtb_core-port-buffers.rst``        route, stopped  -74.7     -         +5.3     0             -    -
+corowa_mtb, input buffers                 ``corowa_mtb-west-end.rst``          groute          -         -         -        overflow      -    -
+corowa_mtb, no port buffers               ``mtb_core-port-buffers.rst``        final           +0.03     0         +6.0     0             0    10,010
+corowa_mtb, strip 30 um, new scan         ``corowa_mtb-west-end.rst``          groute          -         -         -        2,716 nets    -    -
+corowa_mtb, tap stage (trial)             ``corowa_mtb-clock-taps.rst``        final           +1.5      0         +6.1     0             0    -
+corowa_mtb, strip 40 um, tap stage        ``corowa_mtb-clock-taps.rst``        final           +6.3      0         +6.3     0             0    9,503
+mtb_core, second whole sign-off           ``mtb_core-signoff-2.rst``           sign-off        +39.5     -         +6.3     -             0    -
+corowa_mtb, first whole sign-off          ``corowa_mtb-signoff-1.rst``         sign-off        +11.2     -         +5.4     -             -    -
+corowa_mtb, input buffers by the ports    ``corowa_mtb-west-end.rst``          final           +5.1      0         +7.0     0             0    9,608
+corowa_mtb, second whole sign-off         ``corowa_mtb-signoff-2.rst``         sign-off        +23.2     -         +7.3     -             0    9,612
+mtb_core, third whole sign-off            ``mtb_core-signoff-3.rst``           sign-off        +39.5     -         +6.3     -             0    12,734
+corowa_mtb, grid vias at 78 nm (trial)    ``corowa_mtb-grid-vias.rst``         final           +3.6      0         +6.7     0             0    9,252
+corowa_mtb, check with sign-off timing    ``corowa_mtb-correlation.rst``       check           +23.3     0         +7.3     -             -    -
+mtb_core, revision ECO                    ``mtb_core-revision-eco.rst``        final           +18.3     0         +6.3     -             0    12,813
+mtb_core, revision ECO, rebuilt base      ``corowa_mtb-revision-top.rst``      final           +10.7     0         +6.5     -             0    12,876
+corowa_mtb, revised top                   ``corowa_mtb-revision-top.rst``      check           +9.2      0         +6.1     -             0    9,278
+corowa_mtb, M6 straps of 0.288 um         ``corowa_mtb-grid-m6.rst``           final           +35.5     0         +6.4     0             0    9,308
+corowa_mtb, same grid, rebuilt partition  ``corowa_mtb-grid-m6.rst``           groute          -         -         -        169%          -    -
+mtb_core, compression-unit change         ``rebuild-compress-unit.rst``        final           +30.8     0         +6.5     0             0    12,862
+mtb_core, outline frozen (reverted)       ``rebuild-compress-unit.rst``        route           -         -         -        0             0    -
+corowa_mtb, on the frozen outline         ``rebuild-compress-unit.rst``        groute          -54.8     -119.5    +6.6     0             -    -
+corowa_mtb, M6 straps of 0.16 um          ``corowa_mtb-grid-m6.rst``           final           +8.8      0         +6.5     0             0    9,278
+========================================  ===================================  ==============  ========  ========  =======  ============  ===  ==========
 
 A dash is a figure that the run did not reach or that was not kept.

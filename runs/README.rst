@@ -42,7 +42,7 @@ corowa_mtb, revised top                   ``corowa_mtb-revision-top.rst``      c
 corowa_mtb, M6 straps of 0.288 um         ``corowa_mtb-grid-m6.rst``           final           +35.5     0         +6.4     0             0    9,308
 corowa_mtb, same grid, rebuilt partition  ``corowa_mtb-grid-m6.rst``           groute          -         -         -        169%          -    -
 mtb_core, compression-unit change         ``rebuild-compress-unit.rst``        final           +30.8     0         +6.5     0             0    12,862
-mtb_core, outline frozen (reverted)       ``rebuild-compress-unit.rst``        route           -         -         -        0             0    -
+mtb_core, outline frozen (reverted)       ``rebuild-compress-unit.rst``        final           -         -         -        0             0    -
 corowa_mtb, on the frozen outline         ``rebuild-compress-unit.rst``        groute          -54.8     -119.5    +6.6     0             -    -
 corowa_mtb, M6 straps of 0.16 um          ``corowa_mtb-grid-m6.rst``           final           +8.8      0         +6.5     0             0    9,278
 ========================================  ===================================  ==============  ========  ========  =======  ============  ===  ==========

@@ -183,7 +183,12 @@ early-corowa_mtb: abstract-mtb_core
 # A top's run reads its partition's run from the same build folder. SIGNOFF_JOBS checks side by side.
 SIGNOFF_JOBS ?= 4
 .NOTPARALLEL: signoff
-signoff: signoff-mtb_core signoff-corowa_mtb signoff-mtb_core-eco signoff-corowa_mtb-eco
+signoff: signoff-mtb_core signoff-corowa_mtb signoff-mtb_core-eco signoff-corowa_mtb-eco own-checks
+
+# the project's own checks of both revisions, which the sign-off command does not make
+.PHONY: own-checks
+own-checks: check-floorplan check-flat scan-mtb_core scan-corowa_mtb reset-netlist-mtb_core \
+  check-floorplan-eco check-flat-eco scan-mtb_core-eco scan-corowa_mtb-eco reset-netlist-mtb_core-eco
 
 signoff-mtb_core: gds-mtb_core
 	$(SIGNOFF) signoff/mtb_core.toml -j $(SIGNOFF_JOBS)

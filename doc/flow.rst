@@ -52,7 +52,7 @@ Command                            Effect
 ``make gds-LEVEL``                 the level's final GDS (the top's holds the partition's)
 ``make check-LEVEL``               the timing and constraint checks of the final layout in both modes
 ``make abstract-mtb_core``         the partition's LEF and its three Liberty views
-``make views``                     the hand-off views of both levels, ``build/views/LEVEL/`` (see Hand-off views)
+``make views``                     the hand-off views of both levels and both revisions, ``build/views/REVISION/``
 ``make views-REVISION``            the hand-off views of one revision, such as ``views-mtb_core``
 ``make equivalence-LEVEL``         equivalence of the level's final netlist to the RTL
 ``make flow-ci``                   both levels through the final stage, ``scripts/check_flow.py``, then ``equivalence-*``
@@ -70,7 +70,8 @@ Command                            Effect
 ``make top-eco``                   both of the above
 ``make check-flat-eco``            ``check-flat`` on the revised partition and top, ``build/flat-eco/``
 ``make check-floorplan-eco``       ``scripts/check_floorplan.py`` on the revised partition's final DEF
-``make signoff``                   the sign-off of both levels, then of both levels of the revision
+``make signoff``                   the sign-off of both levels, then of both levels of the revision, then ``own-checks``
+``make own-checks``                the floorplan, flat timing, scan-shift and reset checks of both revisions
 =================================  =====================================================================================
 
 ``BUILD_DIR`` (default ``build``) and ``THREADS`` (default 8, passed to every tool) may be set on the command
@@ -399,9 +400,8 @@ any warning or error, on a name that matches nothing and on a ``source`` command
 ``build/views/logs/LEVEL/``.
 
 A revised layout is a revision of its own, ``LEVEL-NAME``, read from ``build/LEVEL-NAME/final.odb`` and written
-to ``build/views/LEVEL-NAME/``; a revised top reads the partition's views of the same revision. A revision is
-added to ``make views`` by one line in ``flow/views.mk`` (``VIEW_REVISIONS += mtb_core-eco corowa_mtb-eco``),
-and make stops with "No rule to make target" and the database's path while that database does not exist.
+to ``build/views/LEVEL-NAME/``; a revised top reads the partition's views of the same revision. Both revisions
+are listed in ``VIEW_REVISIONS`` in ``flow/views.mk``, and make builds a revision's database first.
 
 GDS and pictures
 ----------------

@@ -3,7 +3,7 @@
 # A revision is a level's final database in $(BUILD_DIR)/REVISION: LEVEL for the base design, and
 # LEVEL-NAME for a revised one, whose top reads the partition's views of the same revision.
 VIEWS_DIR = $(BUILD_DIR)/views
-VIEW_REVISIONS = $(LEVELS)
+VIEW_REVISIONS = $(LEVELS) mtb_core-eco corowa_mtb-eco
 
 view_level = $(firstword $(subst -, ,$(1)))
 view_partition = $(if $(filter corowa_mtb,$(call view_level,$(1))),mtb_core$(patsubst corowa_mtb%,%,$(1)))

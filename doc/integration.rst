@@ -14,7 +14,7 @@ commit c4d8aa7, the layout that the top's second whole sign-off judged (run reco
 sign-off"). The layouts rebuilt after the compression unit's change (run record "Both levels after the
 compression unit's change") have partitions one site wider, 195.912 um, and an outline of 1,315.494 x 170.100 um;
 the ports stand where they did, since they lie on the west edge and on the north edge over the west end, and the
-top's grid has M6 straps in place of the stacks from M5 to M8. Their drop has not yet been read by sign-off.
+top's grid has M6 straps in place of the stacks from M5 to M8.
 
 Outline
 -------
@@ -132,8 +132,8 @@ the block's M9 pins, with 4 mW for each SRAM, and the chip's own drop up to thos
 =============  =====  ==================  ================================================
 Level          Share  Measured VDD / VSS  Run
 =============  =====  ==================  ================================================
-corowa_mtb     2.0%   1.61% / 1.85%       corowa_mtb, second whole sign-off
-mtb_core       1.0%   0.66% / 0.68%       mtb_core, third whole sign-off
+corowa_mtb     2.0%   1.83% / 1.84%       corowa_mtb, ir check on the rebuilt layout
+mtb_core       1.0%   0.66% / 0.69%       mtb_core, fourth whole sign-off
 =============  =====  ==================  ================================================
 
 The same runs give 69.8 mW for each partition and 25.3 mW for the top's own logic on the testbench's workload at

@@ -45,6 +45,7 @@ mtb_core, compression-unit change         ``rebuild-compress-unit.rst``        f
 mtb_core, outline frozen (reverted)       ``rebuild-compress-unit.rst``        final           -         -         -        0             0    -
 corowa_mtb, on the frozen outline         ``rebuild-compress-unit.rst``        groute          -54.8     -119.5    +6.6     0             -    -
 corowa_mtb, M6 straps of 0.16 um          ``corowa_mtb-grid-m6.rst``           final           +8.8      0         +6.5     0             0    9,278
+mtb_core, fourth whole sign-off           ``mtb_core-signoff-4.rst``           sign-off        +37.6     -         +6.3     -             0    12,862
 ========================================  ===================================  ==============  ========  ========  =======  ============  ===  ==========
 
 A dash is a figure that the run did not reach or that was not kept.

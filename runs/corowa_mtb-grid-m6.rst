@@ -94,3 +94,21 @@ about the figures of the old stacks on their layout (4.34% and 4.67%, which sign
 The margin to the top's 2% is therefore small, and sign-off's ir check decides it; a grid that feeds that corner
 without taking its tracks (M6 straps below the partition's top edge only, with legal stacks elsewhere, read
 4.71% and 5.22% on the same layout) was not better.
+
+Sign-off's ir check alone (``signoff run signoff/corowa_mtb.toml --only ir -j 4``, 38 minutes) on the committed
+grid and the layouts of commit a5ab486 passed::
+
+    PASS  ir           2 of 2 items passed, 2291 s
+            note: static, with ideal supplies: VDD over its 66 pin shapes on M9; VSS over its 66 pin shapes on M9
+
+==========================  ==========================  ==========================
+Drop                        Stacks to M8 (c4d8aa7)      M6 straps (a5ab486)
+==========================  ==========================  ==========================
+VDD                         1.61%                       1.83% (12.8 mV)
+VSS                         1.85%                       1.84% (12.9 mV)
+Worst point                 u_merger (73.8, 53.7 um)    u_arbiter.node_data[11] (73.7, 119.9 um)
+==========================  ==========================  ==========================
+
+The worst point is the corner that the router's analysis named, and the margin to 2% is 0.16 points. The DRC
+deck has not run on this grid: two runs of drc and ir beside the partition's whole run were stopped when memory
+ran short.

@@ -17,14 +17,13 @@ estimate of the worst path fell from -127 ps to -181 ps, on the lanes' carry-sav
 ``group_sum_q``), which the change does not touch. The layout repairs then took more area:
 
 ==============================  ==========================  ==========================
-Figure                          Frozen RTL (commit 92b4c7f)  After the change (3307db8)
+Figure                          Frozen RTL (flow 92b4c7f)   After the change (3307db8)
 ==============================  ==========================  ==========================
 Cells, synthesized              80,099                      79,924
 Synthesis estimate, worst       -127 ps                     -181 ps
 Cells, routed                   89,812                      91,506
 SLVT share                      26.2%                       24.4%
-Utilization of free rows,       65.9%                       67.1%
-placed
+Utilization, placed             65.9%                       67.1%
 Outline width                   195.858 um                  195.912 um
 Setup at SS, flow check         +28.10 ps                   +30.81 ps
 Hold at FF, flow check          +6.31 ps                    +6.45 ps
@@ -63,7 +62,6 @@ gave the same final DEF each time.
 What was not run
 ----------------
 
-No whole sign-off of the top has been made on these layouts. The partition's whole run and the top's drc and ir
-checks are recorded below as they finished.
-
-SIGNOFF_RECORD
+No whole sign-off of the top has been made on these layouts, and the DRC deck has not run on the top's new grid.
+The partition's fourth whole sign-off gave SIGNOFF OPEN, with only the outline goal open
+(``mtb_core-signoff-4.rst``); the top's ir check alone passed at 1.84% (``corowa_mtb-grid-m6.rst``).

@@ -14,10 +14,10 @@ lassign [master_size [lindex $tiles 0]] tile_width tile_height
 lassign [master_size $pending] pending_width pending_height
 lassign [master_size $constants] constants_width constants_height
 
-# Outline: the height is fixed by the block's rows and the width follows from the cell area at the
-# target utilization of what the memories and their halos leave. The tiles stand in a column on the
+# Outline: the frozen width and the height of the block's rows. The tiles stand in a column on the
 # west edge, u_pending and u_rc in one on the east edge, pin faces towards the middle.
 set height [expr {2 * round($outline_height / $row_height / 2) * $row_height}]
+set width $outline_width
 set west_column [union_area [list \
   [list 0 0 [expr {$tile_width + $halo_x}] [expr {2 * $tile_height + $memory_gap + $halo_y}]]]]
 set east_column [union_area [list \
@@ -30,11 +30,9 @@ set cell_area [standard_cell_area]
 # pins on every edge; the partition's supply pins are on M6 alone.
 set margin_x [expr {4 * $site_width}]
 set margin_y [expr {2 * $row_height}]
-set row_area [expr {$cell_area / $target_utilization + $west_column + $east_column}]
-set width [expr {$row_area / ($height - 2 * $margin_y) + 2 * $margin_x}]
-set width [expr {ceil($width / $site_width) * $site_width}]
-puts [format "outline %.3f x %.3f um: cells %.0f um2, memories and halos %.0f um2" \
-  $width $height $cell_area [expr {$west_column + $east_column}]]
+set free_rows [expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y) - $west_column - $east_column}]
+puts [format "outline %.3f x %.3f um: cells %.0f um2, %.1f%% of the rows that the memories and halos leave" \
+  $width $height $cell_area [expr {100.0 * $cell_area / $free_rows}]]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -site $site \
   -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]

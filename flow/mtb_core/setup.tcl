@@ -7,8 +7,10 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set pin_layer M5
 
-# outline
+# Outline: frozen at RTL freeze, when the cells at 62% of the rows that the memories leave gave
+# 195.858 um; a later netlist keeps it, so that the top's floorplan and the locked die area hold.
 set target_utilization 0.62
+set outline_width 195.858
 set outline_height 120.0
 set halo_x 5.0
 set halo_y 2.0

@@ -28,6 +28,20 @@ check_placement
 
 global_route -congestion_report_file $build_dir/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Hold buffers load nets that setup paths share, and the routes found after legalization differ:
+# at the top, an output's inverter came out 55 ps short on them. Setup is sized again on those
+# routes, as often as groute_rounds allows.
+for {set round 1} {$round < $groute_rounds} {incr round} {
+  puts "round $round:"
+  report_corner_slacks
+  repair_timing -setup -setup_margin $groute_setup_margin -skip_vt_swap
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement
+  global_route -congestion_report_file $build_dir/groute_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+}
 puts "after repair:"
 report_corner_slacks
 report_stage groute

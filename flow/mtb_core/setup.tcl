@@ -62,6 +62,7 @@ set hold_margin 6
 # routing: repair on the global routes aims past the clock, and detailed routing starts only if the
 # global routes miss it by less than the floor (ps)
 set groute_setup_margin 5
+set groute_rounds 1
 set route_slack_floor 45
 
 # the database that the final stage fills

@@ -192,6 +192,15 @@ module compress_unit_props (
 
   assign lookup = act && act_room && !serve_top && !write_pending;
 
+`ifdef CREDIT
+  // a job credit answers a job whose beats have arrived
+  always_ff @(posedge clk) begin
+    if (!rst && !first) begin
+      credit_for_job: assert (!job_credit || jobs_outstanding != 4'd0);
+    end
+  end
+`endif
+
 `ifdef ORDER
   // the lookup of a node that has gone out is not overtaken by another lookup of its word
   logic [3:0] owed;

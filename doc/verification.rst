@@ -285,14 +285,16 @@ valid and level (top)                             The listed runs reach at most 
                                                   row can steer them.
 ``u_pending`` address bit 1 inverted at every     The words are only permuted inside the macro. The sign-off sets
 access (top, core 4)                              such a mutant aside on smaller designs.
-``row_distributor``, bit 0 of core 3's job        The count that the distributor reads for core 3 then never
-credit inverted (top, control)                    reaches zero. The mutant shows only when a ninth job is dealt
-                                                  to core 3 while eight wait there, which needs all eight credits
-                                                  in use (see below).
+``row_distributor``, bit 0 of core 3's job        The register's own hold and update also read the inverted
+credit inverted (top, control)                    bit, so the count that the distributor reads for core 3
+                                                  wanders from the true one. Until core 3 holds eight jobs that
+                                                  only moves jobs between cores. The mutant shows only when a
+                                                  ninth job is dealt to core 3 while eight wait there, which
+                                                  needs all eight credits in use (see below).
 ``row_distributor``, the round robin's term for   This is one of the unrolled comparisons. Core 1 is chosen
 core 1 at the second place in turn stuck at 1     instead of the right core only when the next core in turn has
-(top, control)                                    no job credit, which no run reaches, and then only the core
-                                                  that runs the job changes.
+(top, control)                                    no job credit, which no run reaches (see below), and then only
+                                                  the core that runs the job changes.
 ``u_pending`` write enable stuck at 1             A read also writes the current node into the word it reads.
 (partition)                                       The macro returns the old word, and the word read is never
                                                   read again before it is rewritten (a sibling's word is freed,
@@ -305,23 +307,46 @@ variants (partition, control)                     instead of in turn. Each still
 ================================================  ==============================================================
 
 Not reached by any run: a core with all eight job credits in use. A credit is in use from the job's dispatch until
-both its words are read into a context, and merger jobs take free contexts ahead of rows. The state thus needs a
-core whose four contexts stay busy while eight jobs are dealt to it. Jobs are dealt in turn to every core with
-credit, so at least 43 jobs must form meanwhile. A core whose contexts stay busy starts none of the rows of its next
-chunk, and that chunk holds the 16-chunk window, or no further chunk arrives at all. Only the pairs of about 16
-chunks and the levels above them are then left to form jobs. This is not proved. In the copy of the bench that reads
-the distributor's credit counts, 29 traffic patterns reached at most two credits in use in one core: trees n = 6 to
-10 with S = 1 to 3 and L = 4 to 128, rows offered in every cycle or in 20 to 70 % of cycles at random, and
-``node_ready`` always high, high in 10 % of cycles at random, or high for 1 to 300 cycles in every 7 to 4,300.
+both its words are read into a context, and merger jobs take free contexts ahead of rows. Jobs are dealt in turn to
+every core with credit, so the first core to run out has had at least 43 jobs dealt since it last held all eight
+credits, its own eight and one for each of the five other cores between every two of them. This step is proved
+(see below). The 43 jobs must thus form while that core keeps a credit in use. Such a core starts a row only while
+a taken job's two words are read, or while no job waits, so the rows of its next chunk start late. That chunk
+then holds the 16-chunk window, or no further chunk arrives at all, and only the pairs of about 16 chunks and the
+levels above them are left to form jobs. This second step is argued and not proved.
 
-Six further patterns held the node stream off from START for 3,000 or 8,000 cycles, while the rows filled the window,
-and then let nodes go in every cycle, in one cycle of 2, 4 or 8, for 40 cycles in 400, or for 300 cycles in 3,000
-(n = 8 and 9, S = 1 and 2, L = 4 and 8). None had more than one credit in use in any core. Note that the lead of
-jobs over rows is not strict: while a job's two words are read, which waits for every other use of the pending
-memory, a row may take another free context. No formal proof was made. The whole block is beyond the model
-checkers, and a proof on a reduced model of the distributor, the merger and the cores would rest on properties of
-the cores, such as a queued job taking the next free context, that would need proofs of their own. The two mutants
-that act only in this state therefore stay survivors.
+In the copy of the bench that reads the distributor's credit counts, 29 traffic patterns reached at most two
+credits in use in one core: trees n = 6 to 10 with S = 1 to 3 and L = 4 to 128, rows offered in every cycle or in
+20 to 70 % of cycles at random, and ``node_ready`` always high, high in 10 % of cycles at random, or high for 1 to
+300 cycles in every 7 to 4,300. Six further patterns held the node stream off from START for 3,000 or 8,000
+cycles, while the rows filled the window, and then let nodes go in every cycle, in one cycle of 2, 4 or 8, for 40
+cycles in 400, or for 300 cycles in 3,000 (n = 8 and 9, S = 1 and 2, L = 4 and 8). None had more than one credit
+in use in any core.
+
+The same copy, on the RTL of commit 27955a5, then also counted the jobs dealt while one core kept a credit in use.
+83 more runs drew trees n = 4 to 12 with S = 1 to 6 and L = 4 to 256, rows offered in 15 to 100 % of cycles, and
+``node_ready`` high at random in 3 to 100 % of cycles, in periodic windows after a hold, or in two phases, first
+in 0.3 to 5 % of cycles for 3,000 to 40,000 cycles, which keeps the port busy so that cores 4 and 5 are served last
+and the merger's table fills, and then in 20 to 100 % of cycles. None had more than one credit in use in any core,
+the merger's table held at most 10 nodes, and at most 6 jobs were dealt while one core kept a credit in use,
+against the 43 needed. The bench's ten runs give the same: one credit in use at most, and at most 6 jobs
+(``+test=deep``).
+
+``make formal-job_credits`` (``formal/``) proves the first step. Its task ``rounds`` takes ``row_distributor``
+alone, with the assertions cut from a copy of its source, every input free, reset in the first cycle only, and the
+premise that a core returns a credit only while it holds a job. It proves by induction of depth 8 (z3) that the
+first core to have no job credit has had at least 43 jobs dealt since it last held all eight. Helper invariants keep
+every count at eight or below and tie the jobs dealt to the place of the round robin. With 44 in place of 43 the
+induction fails. Task ``credit`` proves the premise on ``compress_unit``, in the environment of its own formal check
+(abc pdr), as the rule that a job credit leaves the unit only while a job whose beats have arrived is outstanding.
+On its way to the distributor each credit pulse passes one register in the partition and one in each spine stage.
+With two jobs ``rounds`` took 18 s and ``credit`` 4.6 min (8.9 min on a busier machine), and the check is in CI. It
+was seen to fail on bad copies: a round robin replaced by a fixed priority fails ``rounds`` 6 cycles after reset,
+and a credit raised in every cycle of a job's read fails ``credit`` 9 cycles after reset.
+
+No proof covers the second step. It would need the cores' contexts, job queues and tiles, with the indices of
+their chunks and jobs, in one model with the merger's table, and that model was not built. The two mutants that
+act only in this state therefore stay survivors.
 
 Readings of the Interface page
 ------------------------------

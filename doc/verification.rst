@@ -323,14 +323,13 @@ cycles, while the rows filled the window, and then let nodes go in every cycle, 
 cycles in 400, or for 300 cycles in 3,000 (n = 8 and 9, S = 1 and 2, L = 4 and 8). None had more than one credit
 in use in any core.
 
-The same copy, on the RTL of commit 27955a5, then also counted the jobs dealt while one core kept a credit in use.
-83 more runs drew trees n = 4 to 12 with S = 1 to 6 and L = 4 to 256, rows offered in 15 to 100 % of cycles, and
-``node_ready`` high at random in 3 to 100 % of cycles, in periodic windows after a hold, or in two phases, first
-in 0.3 to 5 % of cycles for 3,000 to 40,000 cycles, which keeps the port busy so that cores 4 and 5 are served last
-and the merger's table fills, and then in 20 to 100 % of cycles. None had more than one credit in use in any core,
-the merger's table held at most 10 nodes, and at most 6 jobs were dealt while one core kept a credit in use,
-against the 43 needed. The bench's ten runs give the same: one credit in use at most, and at most 6 jobs
-(``+test=deep``).
+Another 83 runs of the same copy on the RTL of commit 27955a5 drew trees n = 4 to 12 with S = 1 to 6 and L = 4 to
+256, rows offered in 15 to 100 % of cycles, and ``node_ready`` high at random in 3 to 100 % of cycles, in periodic
+windows after a hold, or in two phases, first in 0.3 to 5 % of cycles for 3,000 to 50,000 cycles, which keeps the
+port busy so that cores 4 and 5 are served last and the merger's table fills, and then in 20 to 100 % of cycles.
+None had more than one credit in use in any core. In the 63 of them that also counted the jobs dealt while one core
+kept a credit in use, there were at most 6 such jobs, against the 43 needed, and at most 10 nodes in the merger's
+table. The bench's ten runs give the same, one credit in use at most and at most 6 jobs (``+test=deep``).
 
 ``make formal-job_credits`` (``formal/``) proves the first step. Its task ``rounds`` takes ``row_distributor``
 alone, with the assertions cut from a copy of its source, every input free, reset in the first cycle only, and the

@@ -121,8 +121,11 @@ File                                      Contents
 Partition floorplan
 -------------------
 
-The height is fixed at 444 rows (119.88 um). The width follows from the synthesized cell area, after the
-scan swap, at 62% utilization of the rows that the memories and their halos leave:
+The height is fixed at 444 rows (119.88 um) and the width at 195.858 um, the outline of RTL freeze that the
+specification's die area holds. At freeze the width came from the synthesized cell area, after the scan swap, at
+62% utilization of the rows that the memories and their halos leave. A later netlist keeps the width, and the
+floorplan prints the utilization that its cells give in it (62.0% for the netlist of commit 3307db8, which at 62%
+would have taken one more site):
 
 ============================================  ============================================
 Item                                          Value
@@ -298,7 +301,11 @@ Routing
 
 Global routing stops on overflow, so detailed routing never starts on a congested die, and the route stage
 stops before detailed routing if setup on the global routes misses by more than 45 ps (5% of the period).
-After global routing, setup and hold are repaired on the routes' parasitics and the die is routed again. The
+After global routing, setup and hold are repaired on the routes' parasitics and the die is routed again. At
+the top, the hold repair there adds 3,500 to 5,000 buffers, which load nets that setup paths share, and the
+routes found after legalization lost 30 to 80 ps; so the top repairs setup and hold once more on those routes
+(``groute_rounds`` 2) and routes again. With the partition's width frozen this took the top from -54.8 ps to
+-1.0 ps at SS on the global routes (``runs/outline-freeze.rst``). The
 detailed router works on M2 to M6 in the partition and M2 to M7 at the top, and cures antenna violations
 itself; ASAP7's technology LEF has no antenna rules, so ``check_antennas`` has nothing to find. After routing,
 the router repairs setup and hold on extracted parasitics, keeping every cell's threshold voltage, and routes

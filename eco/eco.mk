@@ -1,22 +1,24 @@
 # revised issue rule: the frozen RTL and testbench with the patches in eco/ applied to a copy
 
 REVISION = $(BUILD_DIR)/revision
-REVISION_PATCHES = eco/issue_select.patch eco/tb.patch
+REVISION_PATCHES = eco/issue_select.patch eco/tb.patch eco/perm_engine_tb.patch
 REVISION_RTL = $(patsubst %,$(REVISION)/%,$(RTL))
 REVISION_LEVELS = mtb_core-eco corowa_mtb-eco
 
-.PHONY: revision leaf-wait $(addprefix function-,$(REVISION_LEVELS))
+.PHONY: revision leaf-wait unit-perm_engine-eco $(addprefix function-,$(REVISION_LEVELS))
 
 revision: $(REVISION)/applied
 
 $(REVISION)/sources.inputs: FORCE
-	@$(STAMP) $@ $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(REVISION_PATCHES)
+	@$(STAMP) $@ $(wildcard rtl/*.sv) $(wildcard tb/*.sv) tests/unit/perm_engine_tb.sv $(REVISION_PATCHES)
 
 # The copy is made afresh for any change of rtl/, tb/ or a patch, and a patch that no longer applies
 # stops the build.
 $(REVISION)/applied: $(REVISION)/sources.inputs
-	rm -rf $(REVISION)/rtl $(REVISION)/tb
+	rm -rf $(REVISION)/rtl $(REVISION)/tb $(REVISION)/tests
 	cp -r rtl tb $(REVISION)/
+	mkdir -p $(REVISION)/tests/unit
+	cp tests/unit/perm_engine_tb.sv $(REVISION)/tests/unit/
 	for file in $(REVISION_PATCHES); do \
 	  patch -d $(REVISION) -p1 --batch --forward --no-backup-if-mismatch -i $(CURDIR)/$$file || exit 1; \
 	done
@@ -37,6 +39,15 @@ $(REVISION)/unit/run.log: $(REVISION)/applied $(REVISION)/unit/leaf_wait.inputs
 leaf-wait: $(REVISION)/unit/run.log
 	grep '^FIGURE' $<
 	scripts/unit_verdict.sh $<
+
+# the engine's unit bench with the cycle model of the revised rule
+unit-perm_engine-eco: $(REVISION)/applied
+	mkdir -p $(REVISION)/unit-perm_engine
+	verilator $(UNIT_FLAGS) --top-module perm_engine_tb -Mdir $(REVISION)/unit-perm_engine -o sim -y $(REVISION)/rtl \
+	  -y models $(REVISION)/rtl/goldilocks_pkg.sv $(REVISION)/tests/unit/perm_engine_tb.sv \
+	  > $(REVISION)/unit-perm_engine/build.log 2>&1
+	$(REVISION)/unit-perm_engine/sim > $(REVISION)/unit-perm_engine/run.log 2>&1 || true
+	scripts/unit_verdict.sh $(REVISION)/unit-perm_engine/run.log
 
 # lock, design, bench, coverage and mutants of the revision
 $(addprefix function-,$(REVISION_LEVELS)): function-%: $(REVISION)/applied

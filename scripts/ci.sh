@@ -11,6 +11,7 @@ beside_flow=(
   reset-rtl
   formal
   leaf-wait
+  unit-perm_engine-eco
   function-mtb_core
   function-corowa_mtb
 )
@@ -51,7 +52,7 @@ run_serially() {
 # Beside the flow: the model, the unit benches and the formal check in one lane, the two function
 # checks in another. Each function check builds several simulations at once, so two side by side
 # would not fit in memory.
-run_serially model-check unit reset-rtl formal leaf-wait &
+run_serially model-check unit reset-rtl formal leaf-wait unit-perm_engine-eco &
 side_jobs=$!
 run_serially function-mtb_core function-corowa_mtb &
 function_jobs=$!

@@ -75,7 +75,8 @@
    "+test=limits",
    "+test=deep",
    "+test=pending_wait",
-   "+test=leaf_wait"
+   "+test=leaf_wait",
+   "+test=issue_order"
   ]
  },
  "spec": "doc/specification.rst",

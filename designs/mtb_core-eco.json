@@ -70,7 +70,8 @@
    "+test=limits",
    "+test=deep",
    "+test=pending_wait",
-   "+test=leaf_wait"
+   "+test=leaf_wait",
+   "+test=issue_order"
   ],
   "instance": "dut.u_core0"
  },

@@ -35,7 +35,7 @@
            nodes_received = nodes_received + 1;
            perm_weight = perm_weight + ((level == 0) ? tree_length / 4 : 1);
            track_pending_word(level, index);
-@@ -1405,6 +1412,68 @@
+@@ -1405,6 +1412,71 @@
        fail("no context waited for its pending word before the first merger job; the run misses its aim");
    endtask
  
@@ -49,7 +49,9 @@
 +
 +  // n = 6, S = 2, L = 4 gives every core a first chunk of four leaves, whose first pair starts a compression
 +  // beside three older leaves. The revised rule lets it yield only to aged leaves. Equal work in the six cores
-+  // must also take equal time, since the rule acts on each core's own contexts.
++  // must also take equal time, since the rule acts on each core's own contexts. The leaves take the lowest free
++  // context, so the first chunk's compressions run on contexts 1 and 3, and the second chunk's first one on
++  // context 2; cores 0 to 3 take three chunks each and are compared on that one too.
 +  localparam int PRIORITY_BOUND = 760;
 +  localparam int SPREAD_BOUND = 12;
 +
@@ -66,7 +68,7 @@
 +  endfunction
 +
 +  task automatic run_issue_order();
-+    longint latency [6][7];
++    longint latency [6][8];
 +    longint low;
 +    longint high;
 +    load_constants(0, CONSTANT_COUNT - 1);
@@ -81,22 +83,23 @@
 +      latency[core][4] = compression_latency(1, 2 * core);
 +      latency[core][5] = compression_latency(1, 2 * core + 1);
 +      latency[core][6] = compression_latency(2, core);
-+      $display("core %0d: leaves %0d %0d %0d %0d, compressions %0d %0d %0d cycles", core, latency[core][0],
-+               latency[core][1], latency[core][2], latency[core][3], latency[core][4], latency[core][5],
-+               latency[core][6]);
++      latency[core][7] = compression_latency(1, 2 * core + 12);
++      $display("core %0d: leaves %0d %0d %0d %0d, compressions %0d %0d %0d, second chunk %0d cycles", core,
++               latency[core][0], latency[core][1], latency[core][2], latency[core][3], latency[core][4],
++               latency[core][5], latency[core][6], latency[core][7]);
 +      if (latency[core][4] > PRIORITY_BOUND)
 +        fail($sformatf("core %0d: compression (1, %0d) took %0d cycles beside older leaves, above %0d", core,
 +                       2 * core, latency[core][4], PRIORITY_BOUND));
 +    end
-+    for (int event_index = 0; event_index < 7; event_index++) begin
++    for (int event_index = 0; event_index < 8; event_index++) begin
 +      low = latency[0][event_index];
 +      high = low;
-+      for (int core = 1; core < 6; core++) begin
++      for (int core = 1; core < (event_index < 7 ? 6 : 4); core++) begin
 +        low = (latency[core][event_index] < low) ? latency[core][event_index] : low;
 +        high = (latency[core][event_index] > high) ? latency[core][event_index] : high;
 +      end
 +      if (high - low > SPREAD_BOUND)
-+        fail($sformatf("latency %0d of the first chunk spreads over %0d cycles across the cores, above %0d",
++        fail($sformatf("latency %0d of the first chunks spreads over %0d cycles across the cores, above %0d",
 +                       event_index, high - low, SPREAD_BOUND));
 +    end
 +  endtask
@@ -104,7 +107,7 @@
    // main
  
    initial begin
-@@ -1511,6 +1580,8 @@
+@@ -1511,6 +1583,8 @@
        "limits": run_limits();
        "deep": run_deep();
        "pending_wait": run_pending_wait();

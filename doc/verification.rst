@@ -520,9 +520,10 @@ Revised issue rule
 
 The revision's RTL and bench are the frozen files with the patches of ``eco/`` applied to a copy (``make
 revision`` writes it under ``build/revision``). Its sign-off configurations, ``signoff/mtb_core-eco.toml`` and
-``signoff/corowa_mtb-eco.toml``, run the same bench with one more run, ``+test=leaf_wait``: a tree n = 6, S = 1,
-L = 8, in which merger jobs reach the cores while their leaves hash. The bench cannot see a leaf's wait at the
-ports, and the sign-off runs it on netlists too, so the wait is held in two other places:
+``signoff/corowa_mtb-eco.toml``, run the same bench with two more runs. ``+test=issue_order`` checks the priority
+at the ports (see Order of issue). ``+test=leaf_wait`` is a tree n = 6, S = 1, L = 8, in which merger jobs reach
+the cores while their leaves hash. The bench cannot see a leaf's wait at the ports, and the sign-off runs it on
+netlists too, so the wait is held in two other places:
 
 - An assertion in ``issue_select`` counts the cycles in which each leaf context is ready and not issued, and fails
   a run in which the count reaches 65. It is active in every run of the revision's bench.
@@ -553,6 +554,106 @@ reads each core's issue select, which is not part of the project, found at most 
 the revision, and 44 to 102 cycles of two compressions in full rounds against two ready leaves in four of the six
 cores in the tree of ``+test=leaf_wait``.
 
+Unit bench of the engine
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make unit-perm_engine-eco`` runs the engine's unit bench on the revised RTL. ``make revision`` copies
+``tests/unit/perm_engine_tb.sv`` and applies ``eco/perm_engine_tb.patch``, which gives the bench's cycle model the
+revised rule as ``issue_select`` decides it. Each context keeps the kind of its last start. In a cycle in which an
+S-box fits, the oldest ready compression issues unless an aging flop is set, then the oldest aged leaf, then the
+oldest leaf. The timer counts the cycles in which a leaf is ready and not issued, and when it reads 52 it ages
+every such leaf and starts again. An issued leaf's aging flop clears. The bench compares every done pulse with
+the model's, and its order check starts four equal permutations in consecutive cycles with each of the 16
+patterns of kinds and expects the compressions first, each kind in start order. ``make unit-perm_engine`` keeps
+the base's bench on the base RTL. The revised bench was seen to fail on the base RTL and on a copy of the patched
+``issue_select`` in which the three revised-logic mutants of the sign-off's draw (see Coverage and mutants below)
+can be switched on one at a time, the kind flops' one for all four contexts:
+
+===============================================  ==================================================================
+Run                                              Result
+===============================================  ==================================================================
+``make unit-perm_engine``, base bench, base RTL  381 passed, 0 failed
+``make unit-perm_engine-eco``                    501 passed, 0 failed
+base bench on the revised RTL                    378 passed, 3 failed (done pulse and two completion orders)
+revised bench on the base RTL                    489 passed, 12 failed (done pulse and 11 of the 16 orders)
+revised bench, kind flops' condition inverted    489 passed, 12 failed, as on the base RTL
+revised bench, aging compare stuck at 1          done pulse off the model in cycle 1,397, then the wait assertion
+                                                 stops the run
+revised bench, timer reset stuck at 1            the wait assertion stops the run at 7,975 ns, before the model's
+                                                 check has failed
+===============================================  ==================================================================
+
+The copies were built with the unit flags of ``tests/tests.mk`` in the build folder and are not part of the
+project.
+
+Order of issue
+~~~~~~~~~~~~~~
+
+The rule changes only the cycles in which S-boxes issue. Digests stay right and the order of nodes at the node
+port is free, so ``+test=issue_order`` checks timing at the ports. It builds a tree n = 6, S = 2, L = 4 with rows
+offered in every cycle and ``node_ready`` high, and records the cycle of every node's transfer and of every row's
+last beat. Core k takes chunk k first, four rows in eight cycles, whose leaves fill its four contexts and finish in
+age order. The first leaf's context then takes the first row of the core's next chunk, and the compression
+(1, 2k) of the first pair starts beside three older leaves: that new one and leaves 4k + 2 and 4k + 3. The run
+fails when:
+
+- the compression (1, 2k) of a core leaves more than 760 cycles after its later child;
+- one of the seven latencies of the first chunk differs by more than 12 cycles between two cores. These are the
+  four leaves', from the row's last beat to the node less 2k cycles, and those of the compressions (1, 2k),
+  (1, 2k + 1) and (2, k), from the later child to the node;
+- the latency of the second chunk's first compression (1, 2k + 12) differs by more than 12 cycles between two of
+  cores 0 to 3.
+
+A leaf takes the lowest free context, and a compression runs on the context of the later leaf of its pair. The
+first chunk's compressions therefore run on contexts 1 and 3, and the second chunk's first one on context 2,
+where its second row started once the first chunk's third leaf had left it. Cores 0 to 3 take three chunks
+each and cores 4 and 5 two, so only cores 0 to 3 do equal work during the second chunk.
+
+A compression alone takes 641 cycles from its later child to its node (the last compressions of cores 4 and 5,
+which run in otherwise idle cores, took 637 to 642). Beside leaves, the rule lets it fall behind only while an
+aging flop is set, and the timer sets them at most once in 53 cycles, for at most the three other contexts. In
+760 cycles that is at most 14 times three leaf S-boxes, each of which takes the lanes from the compression for at
+most two cycles (its own and the one four cycles later, whose slots its footprint holds), so 84 cycles. The
+bound of 760 = 641 + 119 leaves 35 cycles for leaf S-boxes that already hold the lanes when the compression
+becomes ready, which is not bounded by the rule and was not measured apart. On the revision the compression took
+684 cycles in every core, 43 above its time alone. Without its priority it waits behind its three older
+companions in their full rounds. It took 855 cycles with the kind flops' condition inverted for every context,
+which gives the base's order, and 918 with the aging compare stuck at 1, which ages every waiting leaf at once.
+
+The rule acts on each core's own contexts, and every core takes the same rows at the same spacing, k + 1 spine
+stages after core 0's, and sends its nodes through k + 1 merge stages. Equal work thus takes equal time in every
+core once 2k cycles are taken off a leaf's latency. A merge stage can hold a node for a cycle while it passes one
+from upstream, so a latency measured between two nodes can be off by up to 6 cycles at each end, 12 in all. On
+the revision the latencies spread over at most 6 cycles, and those of the second chunk's compression (741 to
+745 cycles) over 4. This check catches a fault in one core, such as the sign-off's draw places in the top, and
+not one that every core shares.
+
+Both checks were seen to fail on a copy of the patched ``issue_select`` in which the mutants can be switched on
+one at a time, built into the sign-off's bench without assertions, as the sign-off runs its mutants, and on the
+sign-off's own mutated top (its ``mutants/mutated.v``, run with ``+signoff_mutant=N``):
+
+==================================================  ===================  ==========  ==============
+Design (``+test=issue_order``)                      Compression (1, 2k)  Spread      Result
+==================================================  ===================  ==========  ==============
+revision                                            684 in every core    6           PASS
+aging compare stuck at 1, every core                917 to 918           74          FAIL, both
+aging compare stuck at 1, core 0                    918 in core 0        235         FAIL, both
+timer reset stuck at 1, core 0 (sign-off, top 2)    674 in core 0        56          FAIL, spread
+kind flops' condition inverted for context 2,       684 in core 3        148         FAIL, spread
+core 3 (sign-off, top 109)                                               (890)
+kind flops' condition inverted, all contexts,       852 in core 3        205         FAIL, both
+core 3
+kind flops' condition inverted, every core          855                  6           FAIL, bound
+timer reset stuck at 1, every core                  672 to 675           8           PASS
+==================================================  ===================  ==========  ==============
+
+The spread is the largest over the latencies compared. The rows of the switchable copy were run before the
+second chunk's comparison was added and give the largest of the first seven. The sign-off's kind mutant shows only
+in the second chunk's compression, which took 890 cycles in core 3 against 741 to 745 in cores 0 to 2. The last row is a gap: without aging, the first compression runs sooner,
+the oldest leaves finish sooner and the youngest later (leaf latencies 664, 712, 1014 and 1105 cycles against 676,
+764, 966 and 1060), but every core does the same, and no bound taken from the rule is close enough to catch it.
+The run takes 1.8 s.
+
 Throughput
 ~~~~~~~~~~
 
@@ -579,32 +680,45 @@ Coverage and mutants
 
 The sign-off's coverage and mutant checks judge nothing while a run fails, so with ``+test=throughput_s2`` failing
 they end in an error at both levels. They were run with a copy of each revision configuration that leaves that run
-out (``--only bench,coverage,mutants``, default draw):
+out, default draw, first with the ten runs before ``+test=issue_order`` (``--only bench,coverage,mutants``) and
+then with the bench of commit 3a09c6d, whose ``+test=issue_order`` checked the first chunk only (``--only
+lock,design,bench,coverage,mutants -j 3``, eleven runs):
 
-============  ======  ========  =================  =================
-Design        Lines   Branches  Mutants, all       Mutants, control
-============  ======  ========  =================  =================
-corowa_mtb    99.7 %  98.8 %    23 of 30 (85 %)    17 of 20 (70 %)
-mtb_core      99.5 %  98.5 %    29 of 30 (85 %)    15 of 20 (70 %)
-============  ======  ========  =================  =================
+======================================  ======  ========  =================  =================
+Design, runs                            Lines   Branches  Mutants, all       Mutants, control
+======================================  ======  ========  =================  =================
+corowa_mtb, ten runs                    99.7 %  98.8 %    23 of 30 (85 %)    17 of 20 (70 %)
+mtb_core, ten runs                      99.5 %  98.5 %    29 of 30 (85 %)    15 of 20 (70 %)
+corowa_mtb, commit 3a09c6d              99.5 %  98.6 %    24 of 30 (85 %)    17 of 20 (70 %)
+mtb_core, commit 3a09c6d                99.2 %  98.2 %    29 of 30 (85 %)    16 of 20 (70 %)
+======================================  ======  ========  =================  =================
 
-The top misses the bar of 85 % for all mutants. The unreached lines and branches are those of the base, and no
-line of the revised logic is among them. Three survivors lie in the revised logic of ``issue_select``:
+The bar of each draw is given in parentheses. The top still misses the bar of 85 % for all mutants. The 11 runs
+took 35.0 s (partition) and 33.5 s (top) of simulation at load averages of 15 to 18, 1.75 s of it in
+``+test=issue_order``. The unreached lines and branches lie in the base's logic: a job read held back by a
+job write or a node store, the compression unit's act step held by a job's word write, the condition of the
+double-booking assertion, the default item of the leaf sponge's read state, the row tile's out-of-order slot,
+and at the top a register request held after ``reg_ack``. No line of the revised logic is among them.
+
+Three survivors of the earlier run lay in the revised logic of ``issue_select``. Each changes only the order in
+which S-boxes issue, the digests stay right, and the sign-off drops assertions from its mutant runs:
 
 - the aging threshold compare stuck at 1 where it sets the aging flops (partition, control), so that every waiting
-  leaf is aged at once and compressions lose their priority;
-- the timer's reset stuck at 1 (top, core 0), so that no leaf ever ages and compressions always go first;
-- the condition of the kind flops' update inverted (top, core 3, control), so that every context takes the kind
-  of the latest start.
+  leaf is aged at once and compressions lose their priority. ``+test=issue_order`` catches it on its bound;
+- the timer's reset stuck at 1 (top, core 0), so that no leaf ever ages and compressions always go first.
+  ``+test=issue_order`` catches it on the spread between cores;
+- the condition of the kind flops' update inverted (top, core 3, control). In the draw it acts on context 2 alone,
+  which then takes the kind of the latest start in every cycle but its own starts and so counts as a leaf. It
+  survived the run of commit 3a09c6d, whose checks cover only contexts 1 and 3. The comparison of the second
+  chunk's compression, which runs on context 2, was added for it, and on the sign-off's mutated top with this
+  mutant the run fails (see Order of issue). The sign-off's mutant check has not been run again since.
 
-Each changes only the order in which S-boxes issue. The digests stay right, the order of nodes is free at the
-ports, and the sign-off drops assertions from its mutant runs, so no run fails. A test of the priority itself is
-still missing: ``make leaf-wait`` measures the waits but does not check the order of issue, and it is not one of
-the sign-off's benches. The other survivors at the top are the base's four (table entry 8 of the merger, the third
-residue candidate, the pending word's address bit, the distributor's round robin), the job-credit mutant at
-``row_distributor`` line 275, which only ``+test=throughput_s2`` catches and which this copy leaves out, and two
+The other survivors at the top are the base's five (table entry 8 of the merger, the third residue candidate, the
+pending word's address bit, bit 0 of core 3's job credit, the distributor's round robin), the job-credit mutant at
+``row_distributor`` line 275, which only ``+test=throughput_s2`` catches and which these copies leave out, and two
 that the base's draw did not hold: bit 3 of a spine stage's level stuck at 0 and the row tile's restart term
-``!write_valid`` stuck at 0.
+``!write_valid`` stuck at 0. The partition's survivors are the base's: the pending memory's write enable stuck at
+1, three variants of the leaf sponge's read round robin and the job credit's reset.
 
 Netlists of the revision
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -711,7 +711,9 @@ which S-boxes issue, the digests stay right, and the sign-off drops assertions f
   which then takes the kind of the latest start in every cycle but its own starts and so counts as a leaf. It
   survived the run of commit 3a09c6d, whose checks cover only contexts 1 and 3. The comparison of the second
   chunk's compression, which runs on context 2, was added for it, and on the sign-off's mutated top with this
-  mutant the run fails (see Order of issue). The sign-off's mutant check has not been run again since.
+  mutant the run fails (see Order of issue). The sign-off's mutant check has not been run again since. With that
+bench (commit d8f78fa) the top's bench check passed the copy's eleven runs in 34.4 s of simulation at a load
+average of 12 (``--only design,bench -j 3``).
 
 The other survivors at the top are the base's five (table entry 8 of the merger, the third residue candidate, the
 pending word's address bit, bit 0 of core 3's job credit, the distributor's round robin), the job-credit mutant at

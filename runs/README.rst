@@ -46,6 +46,12 @@ mtb_core, outline frozen (reverted)       ``rebuild-compress-unit.rst``        f
 corowa_mtb, on the frozen outline         ``rebuild-compress-unit.rst``        groute          -54.8     -119.5    +6.6     0             -    -
 corowa_mtb, M6 straps of 0.16 um          ``corowa_mtb-grid-m6.rst``           final           +8.8      0         +6.5     0             0    9,278
 mtb_core, fourth whole sign-off           ``mtb_core-signoff-4.rst``           sign-off        +37.6     -         +6.3     -             0    12,862
+mtb_core, outline frozen                  ``outline-freeze.rst``               final           +25.6     0         +6.4     0             0    13,015
+corowa_mtb, two global-route rounds       ``outline-freeze.rst``               final           +14.2     0         +6.1     0             0    9,786
+mtb_core, skew bound 15 ps (trial)        ``outline-freeze.rst``               final           +25.7     0         +5.8     0             0    -
+corowa_mtb, on that partition (trial)     ``outline-freeze.rst``               groute          -         -         -        165%          -    -
+mtb_core, fifth whole sign-off            ``mtb_core-signoff-5.rst``           stopped         +32.6     -         +6.2     -             -    -
+mtb_core, scan enable buffer              ``mtb_core-signoff-5.rst``           electrical      +32.6     -         +6.2     -             -    -
 ========================================  ===================================  ==============  ========  ========  =======  ============  ===  ==========
 
 A dash is a figure that the run did not reach or that was not kept.

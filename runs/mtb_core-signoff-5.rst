@@ -7,21 +7,21 @@ outline (commits 208b803 and aace856, ``outline-freeze.rst``), with the configur
 and IR checks were still running, so that the top's whole run could start in the same session. It has no verdict
 line and wrote no report.
 
-==========================  ======================================================================
-Check                       Result when stopped
-==========================  ======================================================================
-lock, design, size,         pass
-structure, bench, coverage,
-placement, grid, crossings,
+==============================  ======================================================================
+Check                           Result when stopped
+==============================  ======================================================================
+lock, design, size,             pass
+structure, bench, coverage
+placement, grid, crossings
 equiv, macros, lvs,
 parasitics, corners,
 exceptions, constrained,
 clocks, sdc, routing
-slack                       pass: setup +32.6 ps at SS, hold +6.2 ps at FF (func)
-electrical                  fails: 9 pins over the slew limit at SS, 5 at TT, in both modes
-drc, ir, power, rtl,        not finished
+slack                           pass: setup +32.6 ps at SS, hold +6.2 ps at FF (func)
+electrical                      fails: 9 pins over the slew limit at SS, 5 at TT, in both modes
+drc, ir, power, rtl,            not finished
 gatesim, mutants
-==========================  ======================================================================
+==============================  ======================================================================
 
 Lines from the report::
 

@@ -11,8 +11,8 @@ line and wrote no report.
 Check                           Result when stopped
 ==============================  ======================================================================
 lock, design, size,             pass
-structure, bench, coverage
-placement, grid, crossings
+structure, bench, coverage,
+placement, grid, crossings,
 equiv, macros, lvs,
 parasitics, corners,
 exceptions, constrained,

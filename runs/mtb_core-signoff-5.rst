@@ -37,10 +37,10 @@ buffers of the scan enable's tree across the partition. Both modes hold ``scan_e
 1 in shift), and the flow's repairs skip nets that are constant, so nothing sized that driver. Sign-off checks
 the limits on every net. The previous outline's tree, built by the same steps, happened to stay within them.
 
-Fix
----
+Fix, and why it is not in the flow
+----------------------------------
 
-The final stage (commit 38a75ad) lifts the case analysis on the scan enable, extracts the routed wires, and lists
+The final stage of commit 38a75ad lifts the case analysis on the scan enable, extracts the routed wires, and lists
 the nets over a slew or capacitance limit. Each gets a BUFx12f by its driver, those nets are routed again, and the
 stage stops if a limit is still missed. On this partition it found ``net188`` alone, and the router ended with no
 marker; the top has no such net. The partition's LEF is unchanged, but its Liberty views are not: the pin
@@ -57,3 +57,10 @@ now removed::
             fail pending/slew/*: nothing fails under the pending row mtb_core:electrical:slew/*: remove the row
     PASS  slack        36 of 36 items passed, 1024 s
     figures: period_ns=0.909 setup_slack_ns=0.032568 hold_slack_ns=0.006246
+
+The same commit failed in a clean clone's CI run: the top, synthesized and placed on the changed views, overflowed
+at global route at the west end's exit, 2,760 nets across an edge with 2,900 tracks, with 142 congested gcell
+edges along x = 78 to 80 um. The trial with a 15 ps skew bound in the partition overflowed at the same edge
+(``outline-freeze.rst``). The fix was therefore taken out again (commit 244a8bf), so that the flow builds the
+layouts that the top's whole run of this session judged, and the slew miss stands in the pending list. It can go
+back once the top's exit has room for a partition whose views change.

@@ -11,9 +11,8 @@ behaviour at the ports is specified in the interface page, and the layout flow i
 
 Unless another source is named, layout figures on this page are read from the top's final DEF of the flow of
 commit c4d8aa7, the layout that the top's second whole sign-off judged (run record "corowa_mtb, second whole
-sign-off"). The layouts rebuilt after the compression unit's change (run record "Both levels after the
-compression unit's change") have partitions one site wider, 195.912 um, and an outline of 1,315.494 x 170.100 um;
-the ports stand where they did, since they lie on the west edge and on the north edge over the west end, and the
+sign-off"). The layouts rebuilt after the compression unit's change keep that outline, since the partition's
+width is held at 195.858 um (run record "Outline frozen at RTL freeze"); the ports stand where they did, and the
 top's grid has M6 straps in place of the stacks from M5 to M8.
 
 Outline

@@ -52,6 +52,7 @@ mtb_core, skew bound 15 ps (trial)        ``outline-freeze.rst``               f
 corowa_mtb, on that partition (trial)     ``outline-freeze.rst``               groute          -         -         -        165%          -    -
 mtb_core, fifth whole sign-off            ``mtb_core-signoff-5.rst``           stopped         +32.6     -         +6.2     -             -    -
 mtb_core, scan enable buffer              ``mtb_core-signoff-5.rst``           electrical      +32.6     -         +6.2     -             -    -
+mtb_core, revision ECO, frozen outline    ``outline-freeze.rst``               final           +21.2     0         +6.4     -             0    -
 ========================================  ===================================  ==============  ========  ========  =======  ============  ===  ==========
 
 A dash is a figure that the run did not reach or that was not kept.

@@ -73,5 +73,15 @@ partition's timing (setup +25.68 ps, hold +5.82 ps after routing), but the top b
 route at the west end's exit (2,665 nets across an edge that has 2,900 tracks, 165% near the north-west corner
 of ``u_core0``), so it is not in the flow. The tap skew rows stay in the pending list.
 
+The revision's ECO
+------------------
+
+``make eco-mtb_core`` on this base added or resized 178 cells (134 added, 44 resized, 17 removed), moved no flop,
+added no clock buffer and changed no supply wire; legalization moved two cells, ``remap17775`` and
+``u_engine._3268_``, which now stand in the revision's [frozen] exceptions in place of the previous base's two. The
+revised partition meets setup at SS by 21.2 ps and hold at FF by 6.4 ps in the flow's check, its netlist is
+proved equal to the patched RTL, and sign-off's frozen check passed alone (``signoff run
+signoff/mtb_core-eco.toml --only frozen``, 7 of 7, on the same base in another build folder).
+
 The partition's fifth whole sign-off, on these layouts, failed its electrical check on one scan enable net
 (``mtb_core-signoff-5.rst``); the final stage's fix is recorded there.

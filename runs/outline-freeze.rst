@@ -81,7 +81,7 @@ added no clock buffer and changed no supply wire; legalization moved two cells, 
 ``u_engine._3268_``, which now stand in the revision's [frozen] exceptions in place of the previous base's two. The
 revised partition meets setup at SS by 21.2 ps and hold at FF by 6.4 ps in the flow's check, its netlist is
 proved equal to the patched RTL, and sign-off's frozen check passed alone (``signoff run
-signoff/mtb_core-eco.toml --only frozen``, 7 of 7, on the same base in another build folder).
+signoff/mtb_core-eco.toml --only frozen``, 7 of 7).
 
 The partition's fifth whole sign-off, on these layouts, failed its electrical check on one scan enable net
 (``mtb_core-signoff-5.rst``); the final stage's fix is recorded there.

@@ -53,6 +53,7 @@ corowa_mtb, on that partition (trial)     ``outline-freeze.rst``               g
 mtb_core, fifth whole sign-off            ``mtb_core-signoff-5.rst``           stopped         +32.6     -         +6.2     -             -    -
 mtb_core, scan enable buffer              ``mtb_core-signoff-5.rst``           electrical      +32.6     -         +6.2     -             -    -
 mtb_core, revision ECO, frozen outline    ``outline-freeze.rst``               final           +21.2     0         +6.4     -             0    -
+corowa_mtb, third whole sign-off          ``corowa_mtb-signoff-3.rst``         sign-off        +17.4     -         +6.6     -             0    9,790
 ========================================  ===================================  ==============  ========  ========  =======  ============  ===  ==========
 
 A dash is a figure that the run did not reach or that was not kept.

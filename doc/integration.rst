@@ -131,11 +131,11 @@ the block's M9 pins, with 4 mW for each SRAM, and the chip's own drop up to thos
 =============  =====  ==================  ================================================
 Level          Share  Measured VDD / VSS  Run
 =============  =====  ==================  ================================================
-corowa_mtb     2.0%   1.83% / 1.84%       corowa_mtb, ir check on the rebuilt layout
+corowa_mtb     2.0%   1.66% / 1.63%       corowa_mtb, third whole sign-off          
 mtb_core       1.0%   0.66% / 0.69%       mtb_core, fourth whole sign-off
 =============  =====  ==================  ================================================
 
-The same runs give 69.8 mW for each partition and 25.3 mW for the top's own logic on the testbench's workload at
+The same runs give 69.8 mW for each partition and 25.8 mW for the top's own logic on the testbench's workload at
 TT, which is about 444 mW for the block. The memories have typical-only views, so the power and drop figures are
 estimates.
 

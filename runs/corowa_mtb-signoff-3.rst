@@ -21,8 +21,8 @@ hold slack, func            +25.2 ps SS, +12.3 ps TT, +6.6 ps FF (``reg_wdata[11
 outline                     1,315.170 x 170.100 um, 223,710.4 um2 against 223,720
 electrical                  13 of 13 items passed
 power                       25.8 mW on the workload at TT, the partitions by their views
-static IR drop              1.66% and 1.63% against 2.0%, at ``u_merger`` in the west end
-                            (71.9, 74.8 um and 74.3, 43.7 um)
+static IR drop              1.66% on VDD and 1.63% on VSS against 2.0%, at ``u_merger`` in the
+                            west end (71.9, 74.8 um and 74.3, 43.7 um)
 routing                     no router marker, no open or short
 drc                         0 violations on 476 windows of 2,376; 284,755 markers in 17 rules that
                             stock blocks break too

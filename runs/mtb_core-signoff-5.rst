@@ -64,3 +64,9 @@ edges along x = 78 to 80 um. The trial with a 15 ps skew bound in the partition 
 (``outline-freeze.rst``). The fix was therefore taken out again (commit 244a8bf), so that the flow builds the
 layouts that the top's whole run of this session judged, and the slew miss stands in the pending list. It can go
 back once the top's exit has room for a partition whose views change.
+
+A last trial of the session, not in the flow: the top's floorplan with a soft placement blockage over the strip's
+entrance (x from 74 to 84 um, from 1 um above the partitions' halo to the top edge), built on the partition with
+the scan enable buffer (12 threads), ended global routing with no overflow; after the stage's repairs setup was
++7.6 ps at SS and hold +6.3 ps at FF, and the tightest area, at (79.8, 136.8) um, was at 121% of what detailed
+routing can fill. It has not been routed in detail, nor run through CI.

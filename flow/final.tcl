@@ -7,6 +7,57 @@ read_sdc $sdc
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
+# Both modes hold the scan enable by case analysis, and the repairs skip constant nets, so its buffer
+# tree is measured here without it, on extracted wires. A net over a limit gets a strong buffer by its
+# driver and is routed again; sign-off checks those limits in every mode.
+proc limit_violations {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -violators -scenes SS
+  }
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      dict set nets [get_full_name [get_nets -of_objects [get_pins $pin]]] {}
+    }
+  }
+  dict keys $nets
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+lassign [split $signal_layers -] bottom_layer top_layer
+unset_case_analysis [get_ports $scan_enable]
+extract_for_timing
+set slow_nets [limit_violations]
+puts "nets over a limit with the scan enable free: [llength $slow_nets]"
+if {[llength $slow_nets]} {
+  global_route -start_incremental
+  set touched {}
+  foreach name $slow_nets {
+    set driver [[get_pins -of_objects [get_nets $name] -filter "direction == output"] instance]
+    set location [lmap value [[sta::sta_to_db_inst $driver] getLocation] { um $value }]
+    set buffer [insert_buffer -net [get_nets $name] -buffer_cell BUFx12f_ASAP7_75t_R -location $location \
+      -buffer_name scan_enable_buffer -net_name scan_enable_net]
+    lappend touched $name [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
+    puts "$name: [get_full_name $buffer] by [get_full_name $driver]"
+  }
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/final_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  extract_for_timing
+  set left [limit_violations]
+  if {[llength $left]} {
+    error "still over a limit with the scan enable free: [join $left {, }]"
+  }
+}
+read_sdc $sdc
+
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -29,6 +29,13 @@ foreach core $cores {
   set x [expr {$x + $core_width + $channel}]
 }
 
+# the strip's entrance at the west end keeps no cells, so that the nets out of the west end have its tracks
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set entrance [odb::dbBlockage_create $block [expr {int(($west_end - 6.0) * $dbu)}] [expr {int(($core_height + $halo_y + 1.0) * $dbu)}] \
+  [expr {int(($west_end + 4.0) * $dbu)}] [expr {int($height * $dbu)}]]
+$entrance setSoft
+
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance 25 \
   -halo_width_x $halo_x -halo_width_y $halo_y
 

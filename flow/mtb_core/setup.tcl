@@ -47,11 +47,13 @@ set scan_edge north
 set released_guides {}
 
 # Clock tree of SLVT buffers, which with the clock pin in the middle cut the insertion from 285 to
-# 160 ps at SS, and with it the derates that port paths pay in full. The memories aim to lead the
-# registers' mean by this much at FF (ps), on a branch of their own.
+# 160 ps at SS, and with it the derates that port paths pay in full. The skew bound is half the flat
+# check's tap limit of 30 ps: with 30 the builder clocked the node outputs' registers up to 35 ps after
+# the input registers, and no tap at the top could then sit within 30 ps of both sides. The memories
+# aim to lead the registers' mean by this much at FF (ps), on a branch of their own.
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
-set clock_max_skew 30
+set clock_max_skew 15
 set memory_clock_lead 50
 set memory_clock_buffer BUFx8_ASAP7_75t_SL
 

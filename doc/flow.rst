@@ -191,6 +191,11 @@ edge, then 40 um high, where the router counted 2,380 tracks. Held in the west e
 which left the exit nearly full, and a later placement with the same netlist sent 2,716 nets there and overflowed.
 The partitions block M2 to M6 over their whole area, so only the strip carries signals east. The strip and channel
 are now 50 um high, which gives about 2,980 tracks at the exit; the global route ends without overflow.
+The exit still carries 2,665 to 2,760 nets, depending on the partition's views, and the timing-driven placer put
+repair buffers and spine cells over its tracks, so that some views overflowed there. A soft placement blockage
+over the strip's entrance (x 74 to 84 um, from above the partitions' halo to the top edge), made before the taps,
+keeps cells off it; the tightest gcell is then at 120% of what detailed routing can fill, with no overflow
+(``runs/corowa_mtb-exit-taps.rst``).
 
 The west end's guide is dropped before the clock tree: clock and repair buffers join no group, and the guide
 pushed them out of its box, which left the west end's registers on leaf wires 80 um long, with 320 ps slews and
@@ -248,7 +253,10 @@ Both trees are built of SLVT buffers (BUFx24 at the root, BUFx8 to BUFx24 below)
 on M5, whose resistance is 19 ohm/um against the platform's 51. SLVT buffers and the clock pin in the middle of
 the north edge cut the partition's insertion from 285 to 160 ps at SS. Port budgets are taken against the mean arrival at the registers, and the derates of the
 whole insertion reach the port paths without reconvergence credit, so a short tree saves hold buffers at the
-ports and, at the top, makes the input windows possible at all. The tree builder bounds the skew at 30 ps.
+ports and, at the top, makes the input windows possible at all. The tree builder bounds the skew at 15 ps in
+the partition and at 30 ps at the top. With 30 ps in the partition it spent the bound on timing and clocked the
+node outputs' registers up to 35 ps after the input registers, so that no tap at the top could lie within 30 ps
+of both sides (``runs/corowa_mtb-exit-taps.rst``).
 After the tree the SDC is read again with ``::clock_tree_built`` set, so that the port budgets
 follow the tree.
 
@@ -314,7 +322,13 @@ again where cells changed, until a round gains nothing.
 Final stage and checks
 ----------------------
 
-The final stage fills the rows with the plain fillers of the three threshold voltages (no decap, which can
+Both modes hold the scan enable by case analysis, and the repairs skip constant nets, so its buffer tree is
+never repaired for slew or load; sign-off checks those limits in every mode, and the partition's fifth whole
+run failed on one net of it (``runs/mtb_core-signoff-5.rst``). The final stage first lifts the case analysis,
+extracts, and puts a BUFx12f by the driver of each net over a limit, routes those nets again, and stops if a
+limit is still missed. On the partition it buffers one net; the top has none.
+
+The final stage then fills the rows with the plain fillers of the three threshold voltages (no decap, which can
 break spacing to routed wires), connects their supplies, runs the router's rule check on the filled layout and
 writes ``final_checks.txt``, one figure a line:
 
@@ -536,36 +550,39 @@ top alone the partition's side is its clock pin's arrival plus the view's shorte
 paths, which span the whole partition, so that figure is only a bound. The memories' lead is the mean of their
 partition's registers less the arrival at their clock pin.
 
+On the final layouts of commit c235917 (``make clock-report`` in the main build):
+
 ====================  ===========================  =====================  ===========================
 Clock insertion (ps)  mtb_core SS / FF             corowa_mtb SS / FF     flat SS / FF
 ====================  ===========================  =====================  ===========================
 clk_core registers    11,283                       12,540                 80,238
-clk_core min          161.8 / 104.9                550.5 / 393.4          537.7 / 384.9
-clk_core max          174.7 / 117.9                589.9 / 435.9          589.9 / 435.9
-clk_core mean         168.7 / 112.4                559.6 / 404.9          563.5 / 407.8
-clk_core skew         12.8 / 13.0                  39.4 / 42.5            52.2 / 51.0
-clk_reg mean, skew    (none)                       82.7, 1.3 / 57.1, 1.5  82.7, 1.3 / 57.1, 1.5
-memory lead           55.3 to 63.4 / 36.1 to 43.6                         55.2 to 63.4 / 36.1 to 43.6
+clk_core min          195.5 / 130.6                592.8 / 422.6          592.8 / 422.6
+clk_core max          205.6 / 139.0                657.0 / 488.4          657.0 / 488.4
+clk_core mean         200.4 / 134.9                636.5 / 470.7          614.9 / 452.1
+clk_core skew         10.2 / 8.4                   64.2 / 65.7            64.2 / 65.7
+clk_reg mean, skew    (none)                       90.0, 2.6 / 57.0, 1.8  90.0, 2.6 / 57.0, 1.8
+memory lead           82.6 to 87.9 / 56.5 to 61.5                         82.5 to 87.9 / 56.5 to 61.5
 ====================  ===========================  =====================  ===========================
 
-The memories lead by the same amount flat as alone in every partition.
+The memories lead by the same amount flat as alone in every partition. With the 15 ps skew bound the
+partition's tree is 32 ps longer at SS than with 30 ps, and the clock stage found no branch nearer its aim of
+50 ps at FF than 54 to 62 ps (``build/mtb_core/cts.log``); sign-off's hold checks at the memories' pins pass.
 
 ==========  ======================  ======================  ======================
 Partition   offset SS / FF (ps)     tap skew SS / FF        on a path SS / FF
 ==========  ======================  ======================  ======================
-u_core0     -4.0 / -0.7             24.9 / 27.8             21.3 / 23.6
-u_core1     -28.1 / -21.3           48.7 / 47.4             44.6 / 41.6
-u_core2     -8.6 / -5.2             30.1 / 30.7             27.7 / 27.7
-u_core3     +4.3 / +1.6             19.2 / 20.6             16.2 / 17.2
-u_core4     +3.5 / +2.2             18.0 / 22.7             13.0 / 16.3
-u_core5     +13.4 / +16.3           24.8 / 30.0             23.6 / 28.3
+u_core0     +3.5 / +4.6             28.5 / 23.4             26.3 / 22.2
+u_core1     -5.6 / -3.9             18.0 / 13.2             16.4 / 12.4
+u_core2     +4.0 / +4.5             20.8 / 16.4             15.3 / 14.6
+u_core3     -2.8 / -0.7             21.2 / 19.7             19.1 / 18.0
+u_core4     +0.2 / +5.7             23.2 / 23.5             22.2 / 22.9
+u_core5     +1.4 / +9.0             25.4 / 18.9             24.4 / 17.2
 ==========  ======================  ======================  ======================
 
-Flat, the 30 ps of the specification are missed at ``u_core1`` and by under 1 ps at ``u_core2``. A
-partition's own port registers lie within 6.3 ps of one another, while the top's registers at a tap spread
-over 25 to 38 ps. ``u_core1``'s registers come 28 ps ahead of its tap at SS, where the clock stage had found
-that tap balanced (-0.6 ps) on placement parasitics. The top alone on its extracted SPEF gives every offset
-within 5 ps of the flat one, so it is the routed tree, not the partition's view, that moved them.
+Flat, every tap is within the 30 ps of the specification. A partition's own port registers lie within 8.1 ps
+of one another; the top's registers at a tap spread over 20 to 45 ps, and the tap stage sets each partition's
+clock pin to the middle of them. ``u_core0``'s tap is the widest (612.0 to 656.9 ps at SS): its spine and
+merge registers stand on both sides of the strip's entrance, which keeps no cells.
 
 Floorplan figures
 -----------------
@@ -723,22 +740,10 @@ In the partition 205 endpoints missed hold at FF before repair, none of them at 
 added 544 hold buffers. The memories lead the registers' mean by 36 to 44 ps at FF and 55 to 63 ps at SS.
 
 At the top the spine and merge registers at each tap and the partition's port registers arrive within 30 ps,
-measured flat (``make clock-report``) after the tap stage:
-
-==========  ======================  ======================
-Partition   offset SS / FF (ps)     tap skew SS / FF (ps)
-==========  ======================  ======================
-u_core0     -0.7 / +2.8             18.1 / 13.8
-u_core1     +1.0 / +2.6             19.4 / 18.9
-u_core2     +2.3 / +5.4             16.1 / 14.7
-u_core3     +6.3 / +5.0             17.2 / 22.0
-u_core4     +5.9 / +9.7             18.6 / 21.4
-u_core5     +9.0 / +15.0            18.3 / 25.4
-==========  ======================  ======================
-
-A positive offset is a partition whose port registers are later than the tap's registers. The tap stage resized
-five clock-pin buffers, added one in front of ``u_core3`` and resized one leaf buffer (``flow/eco.tcl``, record in
-``runs/corowa_mtb-clock-taps.rst``).
+measured flat after the tap stage; the figures are those of the Clock report section above. A positive offset
+is a partition whose port registers are later than the tap's registers. On the layouts of commit c235917 the tap
+stage resized six clock-pin buffers and added one in front of ``u_core2`` and one in front of ``u_core3``
+(``flow/eco.tcl``, records in ``runs/corowa_mtb-clock-taps.rst`` and ``runs/corowa_mtb-exit-taps.rst``).
 
 Flat timing in the functional mode at SS meets inside the partitions (+28.1), between top registers (+8.4) and
 across the partitions' pins (+7.5); hold flat is +18.4 at SS and +6.3 at FF. The node outputs read -26.4 flat

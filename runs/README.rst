@@ -54,6 +54,10 @@ mtb_core, fifth whole sign-off            ``mtb_core-signoff-5.rst``           s
 mtb_core, scan enable buffer              ``mtb_core-signoff-5.rst``           electrical      +32.6     -         +6.2     -             -    -
 mtb_core, revision ECO, frozen outline    ``outline-freeze.rst``               final           +21.2     0         +6.4     -             0    -
 corowa_mtb, third whole sign-off          ``corowa_mtb-signoff-3.rst``         sign-off        +17.4     -         +6.6     -             0    9,790
+corowa_mtb, entrance blockage             ``corowa_mtb-exit-taps.rst``         final           +9.8      0         +6.1     0             0    -
+mtb_core, skew bound 15 ps, scan fix      ``corowa_mtb-exit-taps.rst``         final           +25.7     0         +8.0     0             0    -
+corowa_mtb, on that partition             ``corowa_mtb-exit-taps.rst``         final           +8.9      0         +8.6     0             0    -
+mtb_core, sixth whole sign-off            ``mtb_core-signoff-6.rst``           sign-off        +32.2     -         +7.7     -             0    12,802
 ========================================  ===================================  ==============  ========  ========  =======  ============  ===  ==========
 
 A dash is a figure that the run did not reach or that was not kept.

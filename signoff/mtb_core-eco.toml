@@ -21,8 +21,8 @@ except = ["*u_issue*compression_q*", "*u_issue*aged_q*", "*u_issue*timer_q*", "*
   "u_engine.u_issue._576_", "u_engine.u_issue._577_", "u_engine.u_issue._578_", "u_engine.u_issue._579_",
   "u_engine.u_issue._590_", "u_engine.u_issue._591_", "u_engine.u_issue._592_", "u_engine.u_issue._593_",
   "u_engine.u_issue._594_", "u_engine.u_issue._595_", "u_engine.u_issue._596_", "u_engine.u_issue._597_",
-  "u_engine.u_issue._598_", "remap17775", "u_engine._3268_"]
-reason = "new flops on existing clock leaves, gates of the old grant cones that nothing reads any more, and two resized cells that legalization moved, one by a site and one by a row"
+  "u_engine.u_issue._598_", "remap17775", "u_engine.u_issue._588_"]
+reason = "new flops on existing clock leaves, gates of the old grant cones that nothing reads any more, and two cells that legalization moved by one site each, one of them resized"
 
 # revision targets: the workload's rate at L = 8 as on the base. The longest leaf wait (at most 64
 # cycles) is held by the issue select's assertion in every run and measured by make leaf-wait.

@@ -120,3 +120,50 @@ Not run
 The whole sign-off of either level of the revision, and the top's routing, DRC and LVS items. The rebuilt
 partition's outline, 195.912 x 119.88 um, is 23,486 um2 against the goal of 23,480, and the top's die is 223,766
 um2 against 223,720, on the base and the revision alike; no goals check was run here.
+
+On the base of commit c235917
+-----------------------------
+
+The base's partition changed (the final stage's scan enable buffer and the 15 ps tree bound,
+``corowa_mtb-exit-taps.rst``), so the revision was built again on it (``make eco-mtb_core top-eco
+abstract-mtb_core-eco own-checks``, commit 9078a44's configuration):
+
+==========================================  ==========================================================
+Figure                                      Value
+==========================================  ==========================================================
+cells added, resized, removed               134, 42, 17 (176 added or resized of 300)
+flops moved, new clock cells, grid changes  0, 0, 0
+cells moved by legalization                 ``remap17775`` (resized) and ``u_engine.u_issue._588_``,
+                                            one site each
+revised partition, flow check               setup +22.97 ps SS, hold +6.61 ps FF
+revised top, flow check                     setup +8.90 ps SS, hold +8.58 ps FF
+equivalence to the patched RTL              proved (``equivalence-mtb_core-eco``)
+own checks of the revision                  flat (tap skew 13.1 to 28.4 ps), scan, reset passed;
+                                            floorplan utilization 67.5% (pending row)
+==========================================  ==========================================================
+
+``signoff run signoff/mtb_core-eco.toml --only frozen,electrical,slack,lvs,equiv -j 2`` failed only frozen, on
+the old exception list (``u_engine._3268_`` no longer moves; ``u_engine.u_issue._588_`` does); with the list of
+commit 9078a44 ``--only frozen`` passed 7 of 7 items. Electrical (13 items), slack (36), LVS (7) and equivalence
+(6) passed.
+
+The revised top's function checks were run on a copy of its configuration whose design description leaves out
+``+test=throughput_s2`` (``signoff run ... --only bench,coverage,mutants -j 4``, bench of commit 9078a44, beside
+the base top's whole sign-off):
+
+=================================  ============================================================
+Check                              Result
+=================================  ============================================================
+bench                              15 of 15 items, eleven runs, 32.1 s, 35.52 cycles/permutation
+coverage                           99.5% of lines, 98.6% of branches
+mutants, all                       24 of 30 (80%, bar 85%): FAIL
+mutants, control                   18 of 20
+=================================  ============================================================
+
+The kind-flop mutant of the revised issue select (control 109, ``compression_next`` written on the inverted
+start condition) is caught by ``+test=issue_order``. The six survivors of the whole draw: 1 (the merger's match
+with the level compare stuck true), 8 (a residue select's sign bit) and 25 (a pending memory's address bit) are
+the base's survivors too; 10 (bit 3 of a job credit's decrement stuck at 0) is caught on the base only by
+``+test=throughput_s2``, which is left out here; 4 (bit 3 of the level that the fourth spine stage passes, stuck at
+0) and 7 (``u_core5``'s row tile never restarting when empty) are new to this draw and were not analysed further.
+No new test was written for them in this session.

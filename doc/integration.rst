@@ -80,9 +80,9 @@ the block, and the block divides none. The clock inputs are timed as driven by a
 (``constraints/corowa_mtb.common.sdc``).
 
 The port budgets count from the mean arrival of the clock at the block's own registers, not from the clock pin.
-From ``clk_core`` the block's tree reaches its registers 574 ps later at SS and 407 ps later at FF (flow document,
-Results, flow of commit 92b4c7f), and ``clk_reg`` reaches its registers 82.7 ps and 57.1 ps later (flow document,
-Clock report, flow of commit 0466897). The chip's tree must therefore feed ``clk_core`` that much earlier than the
+From ``clk_core`` the block's tree reaches the top's registers 636.5 ps later at SS and 470.7 ps later at FF on
+their mean (592.8 to 657.0 ps and 422.6 to 488.4 ps), and ``clk_reg`` reaches its registers 90.0 ps and 57.0 ps
+later (flow document, Clock report, layouts of commit c235917). The chip's tree must therefore feed ``clk_core`` that much earlier than the
 registers that face the row and node streams, in the same way as the top feeds its partitions. The Liberty views
 carry the insertion of the delivered layout, which supersedes these figures.
 
@@ -235,8 +235,12 @@ n as the last node of the tree (interface page, Node stream). The valid and read
 the same. The reference model estimates 33.9 to 34.4 block cycles a permutation for the revised rule at L = 8
 and S = 2 to 6, against 34.6 for the base rule (reference model, Issue select model).
 
-The revised revision's layout is not built yet, so its timing, IR drop, power and views have not been measured,
-and its throughput has not been measured on its RTL.
+The revised revision is built by ``make eco-mtb_core top-eco``: on the layouts of commit c235917 the ECO adds or
+resizes 178 cells, and the revised partition meets setup at SS by 21.0 ps and hold at FF by 6.4 ps in the flow's
+own check; the revised top, on the revised partition's views, by 9.8 ps and 6.1 ps. Its outline, pins, memories,
+power grid and clock tree are those of the base, so its Liberty views differ from the base's only in the arcs
+that the change touches. No whole sign-off of the revision has been run, so its IR drop and power are not
+measured.
 
 Open items
 ----------

@@ -715,6 +715,7 @@ corowa_mtb, ten runs                    99.7 %  98.8 %    23 of 30 (85 %)    17 
 mtb_core, ten runs                      99.5 %  98.5 %    29 of 30 (85 %)    15 of 20 (70 %)
 corowa_mtb, commit 3a09c6d              99.5 %  98.6 %    24 of 30 (85 %)    17 of 20 (70 %)
 mtb_core, commit 3a09c6d                99.2 %  98.2 %    29 of 30 (85 %)    16 of 20 (70 %)
+corowa_mtb, commit 9078a44              99.5 %  98.6 %    24 of 30 (85 %)    18 of 20 (70 %)
 ======================================  ======  ========  =================  =================
 
 The bar of each draw is given in parentheses. The top still misses the bar of 85 % for all mutants. The 11 runs
@@ -735,12 +736,15 @@ which S-boxes issue, the digests stay right, and the sign-off drops assertions f
   which then takes the kind of the latest start in every cycle but its own starts and so counts as a leaf. It
   survived the run of commit 3a09c6d, whose checks cover only contexts 1 and 3. The comparison of the second
   chunk's compression, which runs on context 2, was added for it, and on the sign-off's mutated top with this
-  mutant the run fails (see Order of issue). The sign-off's mutant check has not been run again since. With that
-bench (commit d8f78fa) the top's bench check passed the copy's eleven runs in 34.4 s of simulation at a load
-average of 12 (``--only design,bench -j 3``).
+  mutant the run fails (see Order of issue). With that bench (commit d8f78fa) the top's bench check passed the
+copy's eleven runs in 34.4 s of simulation at a load average of 12 (``--only design,bench -j 3``). The top's
+check was run again with the bench of commit 9078a44 (``--only bench,coverage,mutants -j 4``, last row of the
+table, 32.1 s of simulation): the kind-flop mutant (control 109) is caught by ``+test=issue_order``, and the
+control draw now misses two, both in the row distributor.
 
-The other survivors at the top are the base's five (table entry 8 of the merger, the third residue candidate, the
-pending word's address bit, bit 0 of core 3's job credit, the distributor's round robin), the job-credit mutant at
+The other survivors at the top in that run are the base's five (table entry 8 of the merger, the third residue
+candidate, the pending word's address bit, bit 0 of core 3's job credit, the distributor's round robin), the
+job-credit mutant at
 ``row_distributor`` line 275, which only ``+test=throughput_s2`` catches and which these copies leave out, and two
 that the base's draw did not hold: bit 3 of a spine stage's level stuck at 0 and the row tile's restart term
 ``!write_valid`` stuck at 0. The partition's survivors are the base's: the pending memory's write enable stuck at

@@ -58,6 +58,7 @@ corowa_mtb, entrance blockage             ``corowa_mtb-exit-taps.rst``         f
 mtb_core, skew bound 15 ps, scan fix      ``corowa_mtb-exit-taps.rst``         final           +25.7     0         +8.0     0             0    -
 corowa_mtb, on that partition             ``corowa_mtb-exit-taps.rst``         final           +8.9      0         +8.6     0             0    -
 mtb_core, sixth whole sign-off            ``mtb_core-signoff-6.rst``           sign-off        +32.2     -         +7.7     -             0    12,802
+corowa_mtb, fourth whole sign-off         ``corowa_mtb-signoff-4.rst``         sign-off        -2.0      -2.6      +8.4     -             0    9,860
 ========================================  ===================================  ==============  ========  ========  =======  ============  ===  ==========
 
 A dash is a figure that the run did not reach or that was not kept.

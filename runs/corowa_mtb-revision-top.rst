@@ -166,4 +166,4 @@ with the level compare stuck true), 8 (a residue select's sign bit) and 25 (a pe
 the base's survivors too; 10 (bit 3 of a job credit's decrement stuck at 0) is caught on the base only by
 ``+test=throughput_s2``, which is left out here; 4 (bit 3 of the level that the fourth spine stage passes, stuck at
 0) and 7 (``u_core5``'s row tile never restarting when empty) are new to this draw and were not analysed further.
-No new test was written for them in this session.
+No new test has been written for them yet.

@@ -707,37 +707,37 @@ four-state reset simulation on the revised partition's netlist. The revised part
 Results
 -------
 
-Both levels of the current RTL routed at full size, from the flow of commit 92b4c7f (``make flow-ci`` and
-``make check-flat`` on 6 threads), with every check of ``scripts/check_flow.py`` passing and both final
-netlists proved equal to the RTL. Slacks are on extracted parasitics, in ps, with the SDC's derates.
+Both levels of the current RTL routed at full size, from the flow of commit c235917 (``make gds-mtb_core``,
+``make gds-corowa_mtb``, ``make check-flat`` and the flow checks of ``scripts/check_flow.py`` on 6 to 8
+threads), with every check passing and both final netlists proved equal to the RTL in a clean clone's CI run of
+commit 9e05e70. Slacks are on extracted parasitics, in ps, with the SDC's derates.
 
 =============================  ======================  ======================
 Figure                         mtb_core                corowa_mtb
 =============================  ======================  ======================
 outline                        195.858 x 119.880 um    1,315.170 x 170.100 um
-cells synthesized              80,099                  43,260
-cells routed                   89,812                  62,132
-standard cell area             12,734 um2              9,503 um2
-utilization of the free rows   63.8%                   11.6%
-SLVT share                     26.2%                   7.8%
-setup at SS, func              +28.1                   +6.3
-hold at FF, func               +6.3                    +6.3
-setup at SS, shift             +5,590                  +232
+cells synthesized              79,920                  43,295
+cells routed                   90,868                  62,596
+standard cell area             12,802 um2              9,856 um2
+utilization of the free rows   67.4%                   13.7%
+SLVT share                     21.8%                   9.3%
+setup at SS, func              +25.7                   +8.9
+hold at FF, func               +8.0                    +8.6
+setup at SS, shift             +5,644                  +199
 TNS                            0                       0
 global-route overflow          0                       0
 router markers after fill      0                       0
 unrouted nets                  0                       0
-clock insertion at SS, FF      169, 112                574, 407
-hold buffers                   753                     5,448
+clock insertion at SS, FF      200, 135                637, 471
+hold buffers in the netlist    1,048                   5,628
 equivalence to the RTL         proved                  proved
 =============================  ======================  ======================
 
 Cells routed exclude fill and taps; the top's area excludes the partitions. The top's utilization counts the
-strip and channels, where little logic stands. The hold buffers are those of all repair stages. Over the whole
-block, six partitions and the top, 24.3% of 601,004 cells are SLVT.
+strip and channels, where little logic stands. Over the whole block, six partitions and the top, 20.6% of
+607,804 cells are SLVT. The synthesized counts are the sign-off's (sixth run of the partition, fourth of the top).
 
-In the partition 205 endpoints missed hold at FF before repair, none of them at a memory pin, and the clock stage
-added 544 hold buffers. The memories lead the registers' mean by 36 to 44 ps at FF and 55 to 63 ps at SS.
+The memories lead the partition's registers' mean by 56 to 62 ps at FF and 83 to 88 ps at SS (Clock report).
 
 At the top the spine and merge registers at each tap and the partition's port registers arrive within 30 ps,
 measured flat after the tap stage; the figures are those of the Clock report section above. A positive offset

@@ -131,13 +131,15 @@ the block's M9 pins, with 4 mW for each SRAM, and the chip's own drop up to thos
 =============  =====  ==================  ================================================
 Level          Share  Measured VDD / VSS  Run
 =============  =====  ==================  ================================================
-corowa_mtb     2.0%   1.66% / 1.63%       corowa_mtb, third whole sign-off          
-mtb_core       1.0%   0.66% / 0.69%       mtb_core, fourth whole sign-off
+corowa_mtb     2.0%   4.01% / 4.02%       corowa_mtb, fourth whole sign-off (miss)
+mtb_core       1.0%   0.68%               mtb_core, sixth whole sign-off
 =============  =====  ==================  ================================================
 
-The same runs give 69.8 mW for each partition and 25.8 mW for the top's own logic on the testbench's workload at
-TT, which is about 444 mW for the block. The memories have typical-only views, so the power and drop figures are
-estimates.
+The top's figure is the whole drop from its M9 pins, the partitions' own included, with each partition drawing
+the 69.4 mW of its own run: 1.70% at the top's own cells and 3.4 to 4.0% inside the partitions. It misses the
+top's share, and the grid over the partitions is to be strengthened before integration (README, Open items).
+The same runs give 69.4 mW for each partition and 442.6 mW for the block on the testbench's workload at TT. The
+memories have typical-only views, so the power and drop figures are estimates.
 
 Layers and keep-outs
 --------------------
@@ -178,7 +180,8 @@ scan           scan_in[7], scan_out[7]           clk_reg   1.6 ns           1.6 
 
 In shift mode every port has 4.0 ns of the 10 ns period (40%), on the clock of the logic behind it. The node
 outputs are timed into 10 fF, so the chip must buffer them near the block before the long route to the proof
-memory. The worst port slack of the top's second whole sign-off is +23.2 ps at SS, on ``node_data[24]``.
+memory. In the top's fourth whole sign-off the row and node inputs miss setup at SS by up to 2.0 ps (README,
+Open items); the outputs meet it.
 
 Hand-off views
 --------------

@@ -135,9 +135,10 @@ corowa_mtb     2.0%   4.01% / 4.02%       corowa_mtb, fourth whole sign-off (mis
 mtb_core       1.0%   0.68%               mtb_core, sixth whole sign-off
 =============  =====  ==================  ================================================
 
-The top's figure is the whole drop from its M9 pins, the partitions' own included, with each partition drawing
-the 69.4 mW of its own run: 1.70% at the top's own cells and 3.4 to 4.0% inside the partitions. It misses the
-top's share, and the grid over the partitions is to be strengthened before integration (README, Open items).
+The top's figure is the drop from its M9 pins, with each partition drawing the 69.4 mW of its own run: 1.70% at
+the top's own cells and 3.4 to 4.0% at the partitions' supply terminals, to which the partition's own 0.68% adds.
+It misses the top's share, and the grid over the partitions is to be strengthened before integration (README,
+Open items).
 The same runs give 69.4 mW for each partition and 442.6 mW for the block on the testbench's workload at TT. The
 memories have typical-only views, so the power and drop figures are estimates.
 

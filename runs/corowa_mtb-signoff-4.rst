@@ -35,12 +35,13 @@ This is the first whole run of the top with a partition's run in the same build 
 which each partition draws the 69.4 mW of its own run through the top's grid. The third run counted the
 partitions by their views, which hold no power, and read 1.66% at the west end on the top's 25.8 mW alone.
 
-The worst drop of each instance group in ``ir/VDD.voltage.csv`` of this run:
+In ``ir/VDD.voltage.csv`` of this run each partition is one entry, its supply terminal at the middle of its
+outline (the reported location of the worst drop), and the top's cells have one entry each:
 
 ==========================  ==========
-Cells                       Worst drop
+Terminal                    Drop (VDD)
 ==========================  ==========
-the top's own cells         1.70%
+the top's own cells, worst  1.70%
 u_core0                     3.40%
 u_core1                     3.71%
 u_core2                     3.37%
@@ -49,12 +50,13 @@ u_core4                     3.72%
 u_core5                     4.01%
 ==========================  ==========
 
-The partition's own run reads 0.68% from ideal supplies on its M6 pins, so about 3.3% is lost between the top's
-M9 pins and the partitions' M6 pins: through the M8 and M9 mesh (1.6 um straps at a 20 um pitch) and the M7
-straps (0.544 um at a 10.8 um pitch) that reach the partitions' 22 pin shapes a rail. The block draws about
-445 mW; the grid was sized on the top's own current. Not fixed yet: the top's grid over the
-partitions needs more metal from M7 to M9 or more connections to the partitions' pins, and a whole run to judge
-it.
+So the top's grid alone loses 3.4 to 4.0% on the way to the partitions' supply, and the partition's own 0.68%
+(from ideal supplies on its M6 pins) comes on top of it. The largest currents in ``ir/VDD.current.csv`` are on
+the M8 straps (up to 7.2 mA a segment, near x = 788 and 381 um); the grid there is the M8 and M9 mesh (1.6 um
+straps at a 20 um pitch) and the M7 straps (0.544 um at a 10.8 um pitch) that reach the partitions' 22 pin
+shapes a rail. The block draws about 443 mW; the grid was sized on the top's own current. Not fixed yet: the
+top's grid over the partitions needs more metal from M7 to M9 or more connections to the partitions' pins, and
+a whole run to judge it.
 
 Setup at SS on the row inputs
 -----------------------------

@@ -43,6 +43,32 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance 25 \
 # and an M8 and M9 mesh with the supply pins on M9. The partitions join the M7 straps from their M6
 # pins. The top's cells are fed from M7 through the M6 straps; a stack from M5 straight to M8 draws
 # M6 as tall as the M8 strap, past the M6 width limit, and V6 cuts closer than their spacing rule.
+#
+# Each partition draws about 100 mA, and the static drop analysis joins a hard block's supply at the
+# middle of each of its M6 pin shapes. With the M7 pairs at 10.8 um and the M8 and M9 pairs at 20 um,
+# the middle of a partition fell up to half a pitch from the nearest pair of each, and its current
+# ran that far along the 0.288 um pins and the M8 straps: the top lost 3.4 to 4.0% on the way to the
+# partitions against its 2%. So one M7 pair and one M9 pair stand astride the middle of every
+# partition, their pitches stretched so that the partitions' pitch holds a whole number of them
+# (19 of 10.835 um and 10 of 20.587 um), and the M8 pairs come every 7.5 um.
+set middles [lmap core $cores {
+  set box [$core getBBox]
+  expr {[um [expr {[$box xMin] + [$box xMax]}]] / 2.0}
+}]
+set core_left [um [[$block getCoreArea] xMin]]
+# pitch and offset of a layer's pairs, the pitch near the one given: the pair's first strap is
+# centred the offset from the core's edge, the second one a strap and a space further east
+proc pairs_astride {middles core_left width spacing pitch} {
+  set span [expr {([lindex $middles end] - [lindex $middles 0]) / ([llength $middles] - 1)}]
+  set count [expr {round($span / $pitch)}]
+  set pitch [expr {round($span / $count * 1000.0) / 1000.0}]
+  set first [expr {[lindex $middles 0] - ($width + $spacing) / 2.0 - $core_left}]
+  set offset [expr {round(($first - floor($first / $pitch) * $pitch) * 1000.0) / 1000.0}]
+  puts [format "pairs of %.3f um straps: pitch %.3f um, offset %.3f um, %d a partition" $width $pitch $offset $count]
+  list $pitch $offset
+}
+lassign [pairs_astride $middles $core_left 0.544 0.288 10.8] m7_pitch m7_offset
+lassign [pairs_astride $middles $core_left 1.6 1.6 20.0] m9_pitch m9_offset
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -52,9 +78,9 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.16 -spacing 0.288 -pitch 10.8 -offset 6.0
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.288 -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 7.5 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

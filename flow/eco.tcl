@@ -97,6 +97,94 @@ read_sdc $sdc
 extract_for_timing
 puts "before repair:"
 report_corner_slacks
+
+# Hold buffers that earlier stages put on the input ports' paths, against the clocks and wires of
+# their time, leave those paths 40 to 70 ps of hold slack at FF on the routed layout while their setup
+# at SS comes within a few ps, and sign-off reads such paths up to 15 ps worse than this extraction
+# (row_data into u_distributor.row_entry). On each port path under the setup goal at SS, hold
+# buffers are taken out from the port side while the hold slack through them, less their delay at
+# FF, keeps the floor, and until the path meets the goal.
+proc early_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  set arrivals [lmap {-> early} [regexp -all -inline {[rf] ([-0-9.]+):[-0-9.]+} $text] { set early }]
+  if {$arrivals eq ""} {
+    error "no arrival at [get_full_name $pin] at $corner"
+  }
+  tcl::mathfunc::min {*}$arrivals
+}
+
+proc port_hold_buffers {path} {
+  set buffers {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set inst [$pin instance]
+    if {$inst eq "NULL" || [get_property $pin direction] ne "output"} continue
+    set name [get_full_name $inst]
+    if {[string match hold* $name] && [llength [get_pins -of_objects $inst -filter "direction == input"]] == 1} {
+      lappend buffers $name
+    }
+  }
+  return $buffers
+}
+
+proc trim_port_hold_buffers {goal floor} {
+  set removed {}
+  set nets {}
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -scenes SS -sort_by_slack -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $goal] {
+    if {[get_property [get_property $path startpoint] is_port] || [get_property [get_property $path endpoint] is_port]} {
+      lappend ends [get_property $path endpoint]
+    }
+  }
+  # one buffer at a time, each from a path found afresh, since a removal changes the paths
+  foreach end $ends {
+    while {1} {
+      set path [lindex [find_timing_paths -path_delay max -scenes SS -to $end] 0]
+      set slack [get_property $path slack]
+      if {$slack >= $goal} break
+      set taken ""
+      foreach name [port_hold_buffers $path] {
+        set input [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+        set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+        set delay [expr {[early_arrival $output FF] - [early_arrival $input FF]}]
+        set hold [get_property $output slack_min]
+        if {$hold - $delay >= $floor} {
+          set taken $name
+          break
+        }
+      }
+      if {$taken eq ""} break
+      set load [lindex [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] 0]
+      if {[llength [get_cells $taken]] != 1} {
+        error "no single cell named $taken"
+      }
+      remove_buffers [get_cells $taken]
+      lappend removed $taken
+      lappend nets [get_full_name [get_nets -of_objects $load]]
+      puts [format "%s: %s out (%.1f ps at FF, hold slack %.1f ps through it), setup %.1f ps at SS before" \
+        [get_full_name $end] $taken $delay $hold $slack]
+    }
+  }
+  return [list $removed [lsort -unique $nets]]
+}
+
+global_route -start_incremental
+lassign [trim_port_hold_buffers $port_setup_goal $port_hold_floor] trimmed trimmed_nets
+puts "port hold buffers taken out: [llength $trimmed], nets routed again: [llength $trimmed_nets]"
+foreach name $trimmed_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+if {[llength $trimmed_nets] > 0} {
+  detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  extract_for_timing
+  puts "after the port hold buffers:"
+  report_corner_slacks
+}
 repair_routed $hold_margin $build_dir/eco_drc.rpt $bottom_layer $top_layer
 check_antennas -report_file $build_dir/eco_antenna.rpt
 extract_for_timing

@@ -64,6 +64,11 @@ set clock_max_skew 30
 set cts_setup_margin 10
 set hold_margin 6
 
+# after the taps' edits, hold buffers come off the port paths under the goal at SS while the hold
+# slack through each, less its delay at FF, stays at the floor (ps; flow/eco.tcl)
+set port_setup_goal 30
+set port_hold_floor 20
+
 # routing: repair on the global routes aims past the clock, and detailed routing starts only if the
 # global routes miss it by less than the floor (ps)
 set groute_setup_margin 5

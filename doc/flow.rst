@@ -205,8 +205,11 @@ The row stream's pins are on the north edge above the west end, on M5. The other
 on M4, from north to south: ``scan_*``, the clocks, ``node_*``, the resets and ``reg_*``.
 
 The power grid has M1 and M2 rails, M5 straps (0.12 um) and M6 straps (0.16 um) over the top's cells, both
-at a 10.8 um pitch, M7 straps (0.544 um, 10.8 um pitch) over the whole block, and an M8 and M9 mesh (1.6 um,
-20 um pitch) with the supply pins on M9. The top's cells are fed from M7 through the M6 straps, and the
+at a 10.8 um pitch, M7 straps (0.544 um, 10.835 um pitch) over the whole block, and an M8 and M9 mesh (1.6 um
+straps, pairs every 7.5 um on M8 and every 20.586 um on M9) with the supply pins on M9. An M7 pair and an M9 pair
+stand astride the middle of each partition, since sign-off's drop analysis joins a hard block's supply at the
+middle of each of its pin shapes; with the pairs up to half a pitch away the top lost 3.4 to 4.0% on the way to
+the partitions (``runs/corowa_mtb-grid-ports.rst``). The top's cells are fed from M7 through the M6 straps, and the
 partitions' M6 pins join the M7 straps, each with vias at a 0.078 um cut pitch; M8 joins M9 at 0.114 um. A
 stack from the M5 straps straight to M8, as first built, drew M6 as tall as the M8 strap (1.6 um against the
 0.64 um that M6 allows across its direction) and V6 cuts 34 nm apart against 45, and with fewer cuts it raised
@@ -744,6 +747,10 @@ measured flat after the tap stage; the figures are those of the Clock report sec
 is a partition whose port registers are later than the tap's registers. On the layouts of commit c235917 the tap
 stage resized six clock-pin buffers and added one in front of ``u_core2`` and one in front of ``u_core3``
 (``flow/eco.tcl``, records in ``runs/corowa_mtb-clock-taps.rst`` and ``runs/corowa_mtb-exit-taps.rst``).
+After the taps' edits the same stage takes hold buffers off the port paths that are under 30 ps at SS, while the
+hold slack through each buffer less its delay at FF stays at 20 ps: earlier stages' hold rounds leave the row
+inputs 40 to 75 ps of hold at FF, and sign-off reads input port paths 7 to 16 ps worse than the flow's extraction
+(``runs/corowa_mtb-grid-ports.rst``).
 
 Flat timing in the functional mode at SS meets inside the partitions (+28.1), between top registers (+8.4) and
 across the partitions' pins (+7.5); hold flat is +18.4 at SS and +6.3 at FF. The node outputs read -26.4 flat

@@ -118,12 +118,13 @@ inversion of each chain. ``scan_en`` must be held at 0 in functional mode, where
 Power
 -----
 
-The supply pins are the M9 straps of the block's M8 and M9 mesh, 1.6 um wide at a 20 um pitch, which covers the
-whole block. VDD and VSS each have 66 straps on M9, running north to south from y = 0.531 um to 169.569 um, with the
-first VSS strap centred at x = 4.216 um and the first VDD strap at x = 7.416 um. The chip's grid must join every
-strap. Below the mesh the block has M7 straps (0.544 um at a 10.8 um pitch) over its whole area, M5 and M6 straps
-over the top's cells, and M1 and M2 rails. Each partition joins the M7 straps from its own M6 supply pins. The grid is
-built by the top's floorplan script.
+The supply pins are the M9 straps of the block's M8 and M9 mesh, 1.6 um wide, which covers the whole block. VDD
+and VSS each have 64 straps on M9 at a 20.586 um pitch, running north to south from y = 0.531 um to 169.569 um,
+with the first VSS strap centred at x = 11.657 um and the first VDD strap at x = 14.857 um; one pair stands astride
+the middle of each partition. The chip's grid must join every strap. The M8 straps (1.6 um) come in pairs every
+7.5 um. Below the mesh the block has M7 straps (0.544 um at a 10.835 um pitch, one pair astride each partition's
+middle) over its whole area, M5 and M6 straps over the top's cells, and M1 and M2 rails. Each partition joins the
+M7 straps from its own M6 supply pins. The grid is built by the top's floorplan script.
 
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add. It is counted from
 the block's M9 pins, with 4 mW for each SRAM, and the chip's own drop up to those pins is not part of it.

@@ -132,15 +132,18 @@ the block's M9 pins, with 4 mW for each SRAM, and the chip's own drop up to thos
 =============  =====  ==================  ================================================
 Level          Share  Measured VDD / VSS  Run
 =============  =====  ==================  ================================================
-corowa_mtb     2.0%   4.01% / 4.02%       corowa_mtb, fourth whole sign-off (miss)
+corowa_mtb     2.0%   1.82% / 1.88%       corowa_mtb, fifth whole sign-off
 mtb_core       1.0%   0.68%               mtb_core, sixth whole sign-off
 =============  =====  ==================  ================================================
 
-The top's figure is the drop from its M9 pins, with each partition drawing the 69.4 mW of its own run: 1.70% at
-the top's own cells and 3.4 to 4.0% at the partitions' supply terminals, to which the partition's own 0.68% adds.
-It misses the top's share, and the grid over the partitions is to be strengthened before integration (README,
-Open items).
-The same runs give 69.4 mW for each partition and 442.6 mW for the block on the testbench's workload at TT. The
+The top's figure is the drop from its M9 pins, with each partition drawing the 69.4 mW of its own run: 1.82% and
+1.88% at the top's own cells (the west end's east edge), and 0.91 to 0.99% at the partitions' supply terminals,
+to which the partition's own 0.68% adds. Sign-off joins each partition's supply at the middle of each of its M6
+pin shapes; the top's M7 and M9 pairs stand astride those middles (``runs/corowa_mtb-grid-ports.rst``). A chip
+grid that feeds the M9 straps along their length keeps these figures; one that feeds them at a few points adds its
+own drop.
+
+The same runs give 69.4 mW for each partition and 442.5 mW for the block on the testbench's workload at TT. The
 memories have typical-only views, so the power and drop figures are estimates.
 
 Layers and keep-outs
@@ -182,8 +185,8 @@ scan           scan_in[7], scan_out[7]           clk_reg   1.6 ns           1.6 
 
 In shift mode every port has 4.0 ns of the 10 ns period (40%), on the clock of the logic behind it. The node
 outputs are timed into 10 fF, so the chip must buffer them near the block before the long route to the proof
-memory. In the top's fourth whole sign-off the row and node inputs miss setup at SS by up to 2.0 ps (README,
-Open items); the outputs meet it.
+memory. In the top's fifth whole sign-off the inputs meet setup at SS by 29.8 ps or more and the outputs by
+40.3 ps or more; hold at FF is met by 6.2 ps (``reg_wdata`` into the register port).
 
 Hand-off views
 --------------
@@ -242,7 +245,8 @@ and S = 2 to 6, against 34.6 for the base rule (reference model, Issue select mo
 
 The revised revision is built by ``make eco-mtb_core top-eco``: on the layouts of commit c235917 the ECO adds or
 resizes 178 cells, and the revised partition meets setup at SS by 21.0 ps and hold at FF by 6.4 ps in the flow's
-own check; the revised top, on the revised partition's views, by 9.8 ps and 6.1 ps. Its outline, pins, memories,
+own check; the revised top, on the revised partition's views and the top's layout of commit fc9a261, by 7.8 ps
+and 6.2 ps. Its outline, pins, memories,
 power grid and clock tree are those of the base, so its Liberty views differ from the base's only in the arcs
 that the change touches. No whole sign-off of the revision has been run, so its IR drop and power are not
 measured.
@@ -250,5 +254,7 @@ measured.
 Open items
 ----------
 
-The block is not signed off. Its open items, each with its figure and cause, are listed under Open items in the
+The base revision passed its whole sign-off at both levels in one build folder (the partition's sixth run and
+the top's fifth), but not yet from a clean checkout's ``make signoff``, and the revised revision has had no whole
+run. The open items, each with its figure and cause, are listed under Open items in the
 README and in the sign-off's pending list (``signoff/pending``), and this page does not repeat them.

@@ -59,6 +59,8 @@ mtb_core, skew bound 15 ps, scan fix      ``corowa_mtb-exit-taps.rst``         f
 corowa_mtb, on that partition             ``corowa_mtb-exit-taps.rst``         final           +8.9      0         +8.6     0             0    -
 mtb_core, sixth whole sign-off            ``mtb_core-signoff-6.rst``           sign-off        +32.2     -         +7.7     -             0    12,802
 corowa_mtb, fourth whole sign-off         ``corowa_mtb-signoff-4.rst``         sign-off        -2.0      -2.6      +8.4     -             0    9,860
+corowa_mtb, grid astride, port ECO        ``corowa_mtb-grid-ports.rst``        final           +3.3      0         +6.2     0             0    9,566
+corowa_mtb, fifth whole sign-off          ``corowa_mtb-signoff-5.rst``         sign-off        +22.1     -         +6.2     -             0    9,570
 ========================================  ===================================  ==============  ========  ========  =======  ============  ===  ==========
 
 A dash is a figure that the run did not reach or that was not kept.

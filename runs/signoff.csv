@@ -1,18 +1,18 @@
 name,figure,value
 corowa_mtb,bench_cycles_per_permutation,35.55
-corowa_mtb,cell_area_um2,9859.73
+corowa_mtb,cell_area_um2,9569.86
 corowa_mtb,core_area_um2,222217
 corowa_mtb,die_area_um2,223710
 corowa_mtb,excepted_endpoints,1544
 corowa_mtb,exceptions,9
-corowa_mtb,hold_slack_ns,0.008441
+corowa_mtb,hold_slack_ns,0.006157
 corowa_mtb,max_delays_ns,0.9
 corowa_mtb,period_ns,0.909
-corowa_mtb,power_mw,442.607
-corowa_mtb,setup_slack_ns,-0.002008
+corowa_mtb,power_mw,442.458
+corowa_mtb,setup_slack_ns,0.022083
 corowa_mtb,synth_cells,43295
 corowa_mtb,timed_endpoints,53236
-corowa_mtb,wire_length_um,1.07434e+06
+corowa_mtb,wire_length_um,1.07159e+06
 mtb_core,bench_cycles_per_permutation,35.55
 mtb_core,cell_area_um2,12801.9
 mtb_core,core_area_um2,23216.6

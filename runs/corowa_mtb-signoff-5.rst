@@ -47,8 +47,12 @@ the top's own cells, worst  1.70%               1.82% / 1.88%
 The partitions' terminals (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``) now read 0.91 to 0.99%, about 0.3
 points under the model's 1.20 to 1.28% (``scripts/supply_model.py``), as on the old layout. The worst drop is now
 at the top's own cells at the west end's east edge, by ``u_core0``'s halo (x = 73.7 to 74.2 um, y = 119 um),
-where the fourth run read 1.70% at its worst: 1.82% and 1.88% pass the 2% with 0.12 points to spare. That corner
-was not looked into; the M7 straps there moved with the new pitch. The partition's own 0.68% comes on top of its
+where the fourth run read 1.70% at its worst: 1.82% and 1.88% pass the 2% with 0.12 points to spare. In
+``ir/VSS.current.csv`` the current there comes from the last M5 strap of the west end (x = 65.3 um) along the M1
+and M2 rails, since the rows end at the halo (x = 75 um) and the next M5 pair (x = 76.1 um) starts only at
+y = 122 um, above the partition's halo; the M6 and M7
+straps that feed that M5 strap moved with the new pitches. Not changed: an M5 pair by the rows' east end would
+be the fix. The partition's own 0.68% comes on top of its
 terminal's figure, within the 3% of both levels.
 
 Setup and hold

@@ -553,17 +553,18 @@ top alone the partition's side is its clock pin's arrival plus the view's shorte
 paths, which span the whole partition, so that figure is only a bound. The memories' lead is the mean of their
 partition's registers less the arrival at their clock pin.
 
-On the final layouts of commit c235917 (``make clock-report`` in the main build):
+On the final layouts of the partition of commit c235917 and the top of commit fc9a261 (``make check-flat`` in
+the main build):
 
 ====================  ===========================  =====================  ===========================
 Clock insertion (ps)  mtb_core SS / FF             corowa_mtb SS / FF     flat SS / FF
 ====================  ===========================  =====================  ===========================
 clk_core registers    11,283                       12,540                 80,238
-clk_core min          195.5 / 130.6                592.8 / 422.6          592.8 / 422.6
-clk_core max          205.6 / 139.0                657.0 / 488.4          657.0 / 488.4
-clk_core mean         200.4 / 134.9                636.5 / 470.7          614.9 / 452.1
-clk_core skew         10.2 / 8.4                   64.2 / 65.7            64.2 / 65.7
-clk_reg mean, skew    (none)                       90.0, 2.6 / 57.0, 1.8  90.0, 2.6 / 57.0, 1.8
+clk_core min          195.5 / 130.6                582.5 / 413.2          582.5 / 413.2
+clk_core max          205.6 / 139.0                625.4 / 459.9          625.4 / 459.9
+clk_core mean         200.4 / 134.9                612.3 / 447.8          599.1 / 438.0
+clk_core skew         10.2 / 8.4                   42.9 / 46.7            42.9 / 46.7
+clk_reg mean, skew    (none)                       92.2, 2.2 / 58.1, 1.5  92.2, 2.2 / 58.1, 1.5
 memory lead           82.6 to 87.9 / 56.5 to 61.5                         82.5 to 87.9 / 56.5 to 61.5
 ====================  ===========================  =====================  ===========================
 
@@ -574,18 +575,19 @@ partition's tree is 32 ps longer at SS than with 30 ps, and the clock stage foun
 ==========  ======================  ======================  ======================
 Partition   offset SS / FF (ps)     tap skew SS / FF        on a path SS / FF
 ==========  ======================  ======================  ======================
-u_core0     +3.5 / +4.6             28.5 / 23.4             26.3 / 22.2
-u_core1     -5.6 / -3.9             18.0 / 13.2             16.4 / 12.4
-u_core2     +4.0 / +4.5             20.8 / 16.4             15.3 / 14.6
-u_core3     -2.8 / -0.7             21.2 / 19.7             19.1 / 18.0
-u_core4     +0.2 / +5.7             23.2 / 23.5             22.2 / 22.9
-u_core5     +1.4 / +9.0             25.4 / 18.9             24.4 / 17.2
+u_core0     +4.3 / +5.5             17.6 / 17.0             15.8 / 15.7
+u_core1     -1.8 / +3.4             13.9 / 12.0             12.3 / 10.8
+u_core2     -9.3 / -4.2             21.8 / 15.1             20.8 / 14.6
+u_core3     -3.3 / +0.5             17.4 / 16.2             16.4 / 15.5
+u_core4     -0.2 / +2.6             19.5 / 21.8             18.4 / 21.3
+u_core5     +6.2 / +13.7            14.9 / 22.0             13.2 / 20.3
 ==========  ======================  ======================  ======================
 
 Flat, every tap is within the 30 ps of the specification. A partition's own port registers lie within 8.1 ps
 of one another; the top's registers at a tap spread over 20 to 45 ps, and the tap stage sets each partition's
-clock pin to the middle of them. ``u_core0``'s tap is the widest (612.0 to 656.9 ps at SS): its spine and
-merge registers stand on both sides of the strip's entrance, which keeps no cells.
+clock pin to the middle of them. On the layouts of commit c235917 ``u_core0``'s tap was the widest (28.5 ps at
+SS): its spine and merge registers stand on both sides of the strip's entrance, which keeps no cells. On those
+of fc9a261 the widest is ``u_core2``'s (21.8 ps at SS) and ``u_core5``'s (22.0 ps at FF).
 
 Floorplan figures
 -----------------
@@ -710,52 +712,53 @@ four-state reset simulation on the revised partition's netlist. The revised part
 Results
 -------
 
-Both levels of the current RTL routed at full size, from the flow of commit c235917 (``make gds-mtb_core``,
-``make gds-corowa_mtb``, ``make check-flat`` and the flow checks of ``scripts/check_flow.py`` on 6 to 8
-threads), with every check passing and both final netlists proved equal to the RTL in a clean clone's CI run of
-commit 9e05e70. Slacks are on extracted parasitics, in ps, with the SDC's derates.
+Both levels of the current RTL routed at full size, the partition from the flow of commit c235917 and the top
+from that of commit fc9a261 (``make gds-mtb_core``, ``make gds-corowa_mtb``, ``make check-flat`` and the flow
+checks of ``scripts/check_flow.py`` on 4 to 8 threads), with every check passing and both final netlists proved
+equal to the RTL in a clean clone's CI run of commit 4dcc073. Slacks are on extracted parasitics, in ps, with the
+SDC's derates.
 
 =============================  ======================  ======================
 Figure                         mtb_core                corowa_mtb
 =============================  ======================  ======================
 outline                        195.858 x 119.880 um    1,315.170 x 170.100 um
 cells synthesized              79,920                  43,295
-cells routed                   90,868                  62,596
-standard cell area             12,802 um2              9,856 um2
-utilization of the free rows   67.4%                   13.7%
-SLVT share                     21.8%                   9.3%
-setup at SS, func              +25.7                   +8.9
-hold at FF, func               +8.0                    +8.6
-setup at SS, shift             +5,644                  +199
+cells routed                   90,868                  61,841
+standard cell area             12,802 um2              9,566 um2
+utilization of the free rows   67.4%                   13.3%
+SLVT share                     21.8%                   8.1%
+setup at SS, func              +25.7                   +7.8
+hold at FF, func               +8.0                    +6.2
+setup at SS, shift             +5,644                  +206
 TNS                            0                       0
 global-route overflow          0                       0
 router markers after fill      0                       0
 unrouted nets                  0                       0
-clock insertion at SS, FF      200, 135                637, 471
-hold buffers in the netlist    1,048                   5,628
+clock insertion at SS, FF      200, 135                612, 448
+hold buffers in the netlist    1,048                   4,943
 equivalence to the RTL         proved                  proved
 =============================  ======================  ======================
 
 Cells routed exclude fill and taps; the top's area excludes the partitions. The top's utilization counts the
-strip and channels, where little logic stands. Over the whole block, six partitions and the top, 20.6% of
-607,804 cells are SLVT. The synthesized counts are the sign-off's (sixth run of the partition, fourth of the top).
+strip and channels, where little logic stands. Over the whole block, six partitions and the top, 20.4% of
+607,049 cells are SLVT. The synthesized counts are the sign-off's (sixth run of the partition, fifth of the top).
 
 The memories lead the partition's registers' mean by 56 to 62 ps at FF and 83 to 88 ps at SS (Clock report).
 
 At the top the spine and merge registers at each tap and the partition's port registers arrive within 30 ps,
 measured flat after the tap stage; the figures are those of the Clock report section above. A positive offset
 is a partition whose port registers are later than the tap's registers. On the layouts of commit c235917 the tap
-stage resized six clock-pin buffers and added one in front of ``u_core2`` and one in front of ``u_core3``
-(``flow/eco.tcl``, records in ``runs/corowa_mtb-clock-taps.rst`` and ``runs/corowa_mtb-exit-taps.rst``).
+stage resized six clock-pin buffers and added one in front of ``u_core2`` and one in front of ``u_core3``; on
+those of fc9a261 it resized five and added one in front of ``u_core3`` (``flow/eco.tcl``, records in ``runs/corowa_mtb-clock-taps.rst`` and ``runs/corowa_mtb-exit-taps.rst``).
 After the taps' edits the same stage takes hold buffers off the port paths that are under 30 ps at SS, while the
 hold slack through each buffer less its delay at FF stays at 20 ps: earlier stages' hold rounds leave the row
 inputs 40 to 75 ps of hold at FF, and sign-off reads input port paths 7 to 16 ps worse than the flow's extraction
 (``runs/corowa_mtb-grid-ports.rst``).
 
-Flat timing in the functional mode at SS meets inside the partitions (+28.1), between top registers (+8.4) and
-across the partitions' pins (+7.5); hold flat is +18.4 at SS and +6.3 at FF. The node outputs read -26.4 flat
-against +6.3 at the top alone, because flat the SDC's port budgets were taken against a partition's register (see
-Flat timing).
+Flat timing in the functional mode at SS, on the layouts of fc9a261, meets inside the partitions (+25.7),
+between top registers (+8.4), across the partitions' pins (+9.6) and on the ports (+30.9); hold flat is +18.8 at
+SS and +6.2 at FF. Before flat timing took the top's own reference register, the node outputs read -26.4
+flat, with the port budgets taken against a partition's register (see Flat timing).
 
 ``make check-flat`` on the final layouts of commit c4d8aa7's flow, with the top's reference register flat and
 the outputs timed as sign-off times them (on 2 threads, two sessions side by side), passes. Worst slack in ps:

@@ -80,9 +80,10 @@ the block, and the block divides none. The clock inputs are timed as driven by a
 (``constraints/corowa_mtb.common.sdc``).
 
 The port budgets count from the mean arrival of the clock at the block's own registers, not from the clock pin.
-From ``clk_core`` the block's tree reaches the top's registers 636.5 ps later at SS and 470.7 ps later at FF on
-their mean (592.8 to 657.0 ps and 422.6 to 488.4 ps), and ``clk_reg`` reaches its registers 90.0 ps and 57.0 ps
-later (flow document, Clock report, layouts of commit c235917). The chip's tree must therefore feed ``clk_core`` that much earlier than the
+From ``clk_core`` the block's tree reaches the top's registers 612.3 ps later at SS and 447.8 ps later at FF on
+their mean (582.5 to 625.4 ps and 413.2 to 459.9 ps), and ``clk_reg`` reaches its registers 92.2 ps and 58.1 ps
+later (flow document, Clock report, top's layout of commit fc9a261). The chip's tree must therefore feed
+``clk_core`` that much earlier than the
 registers that face the row and node streams, in the same way as the top feeds its partitions. The Liberty views
 carry the insertion of the delivered layout, which supersedes these figures.
 

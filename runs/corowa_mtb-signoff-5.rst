@@ -85,3 +85,27 @@ The figures went to ``runs/signoff.csv``.
 This is the first ``SIGNOFF PASS`` of the top. It is a run in the project's build folder, which ``make`` had
 built from committed files, with the partition's run of the sixth record in the same folder; it is not yet the
 clean checkout's ``make signoff`` that the closure asks for.
+
+The revised top on the same layout
+----------------------------------
+
+The revised top keeps this layout with the revised partition's views and GDS (``make top-eco``). Its
+configuration was run for the three checks that the base's misses had touched, ``signoff run
+signoff/corowa_mtb-eco.toml --only power,ir,slack -j 8`` with its own output folder, from 17:06 to 18:29 in the
+same build folder::
+
+    PASS  power        4 of 4 items passed, 3389 s
+            note: the power of mtb_core is only what Liberty and power.macro_mw state, if anything, so power and
+            IR drop are estimates
+    FAIL  slack        42 of 43 items passed, 3740 s
+            fail pending/setup/func/SS: nothing fails under the pending row corowa_mtb-eco:slack:setup/func/SS: remove the row
+    FAIL  ir           2 of 3 items passed, 5001 s
+            fail pending/drop/*: nothing fails under the pending row corowa_mtb-eco:ir:drop/*: remove the row
+    figures: power_mw=26.102 period_ns=0.909 setup_slack_ns=0.022083 hold_slack_ns=0.006157
+
+Every timing item passed, with the same worst setup (+22.1 ps) and hold (+6.2 ps) as the base. The IR check read
+1.82% on VDD and 1.88% on VSS, at the top's own cells, but it counted no power in the partitions: the build folder
+held no whole run of the revised partition, so the partitions drew nothing (power 26.1 mW, the top's own). With
+69.4 mW a partition the base top read 0.91 to 0.99% at the partitions' terminals on the same grid, under the
+top's own cells' figure. Both rows of the revised top were taken off the pending list. The revised top's IR drop
+with its partition's power is judged only in a whole run of the revision.

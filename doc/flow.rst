@@ -104,6 +104,7 @@ File                                      Contents
 ``scripts/check_flow.py``                 the check of the final layout of each level, for CI
 ``scripts/merge_gds.py``                  the GDS merge in KLayout
 ``scripts/layout_image.py``               the placement pictures in ``doc/``
+``scripts/supply_model.py``               a resistor model of the top's supply path into each partition, from the DEF
 ``scripts/stamp.py``                      the content stamps of the stages
 ``flow/flat.mk``                          the targets of flat timing, clock reports and floorplan figures
 ``flow/flat_design.tcl``                  reading a level, or the flat design, from the final netlists and SPEF

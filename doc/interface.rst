@@ -15,8 +15,8 @@ belongs to ``clk_reg``. Scan ports are used only in shift mode.
 ================  =====  =====  ========  ==================================================================
 Port              Dir    Bits   Clock     Use
 ================  =====  =====  ========  ==================================================================
-clk_core          in     1                core clock, 909 ps
-clk_reg           in     1                register clock, 4.0 ns, asynchronous to clk_core
+clk_core          in     1                core clock, period 909 ps or longer
+clk_reg           in     1                register clock, period 4.0 ns or longer, asynchronous to clk_core
 rst_core_n        in     1                core-domain reset, active low, asynchronous assertion
 rst_reg_n         in     1                register-domain reset, active low, asynchronous assertion
 row_valid         in     1      clk_core  a row beat is offered
@@ -86,8 +86,9 @@ An access is a four-phase handshake in the ``clk_reg`` domain:
 4. The block lowers ``reg_ack``. The host raises ``reg_req`` again only after it has seen ``reg_ack`` low.
 
 Registers that live in the core domain are reached through a handshake crossing, so their accesses take several
-``clk_reg`` cycles. ``ID`` lives in the register domain and answers at once. An access to an address that is not
-listed reads 0 and ignores the write.
+``clk_reg`` cycles. ``ID``, unlisted addresses and, while the register port sees the core domain in reset, the
+core registers raise ``reg_ack`` at the first ``clk_reg`` edge that samples ``reg_req`` high. An access to an
+address that is not listed reads 0 and ignores the write.
 
 While the core domain is in reset, an access to a core-domain register completes with ``reg_rdata`` = 0, and a
 write is not performed. Settings and constant writes are refused while a tree runs: the write is not performed,
@@ -108,20 +109,33 @@ Address        Name        Access  Reset       Content
                                                bits 21:16 ROW_QUADS (L/4 - 1)
 0x003          STATUS      R/W1C   0x00000001  bit 0 IDLE, bit 1 LOADED, bit 2 RUNNING (read only);
                                                bit 4 ERR_ROW_ORDER, bit 5 ERR_ROW_LENGTH,
-                                               bit 6 ERR_REFUSED, bit 7 ERR_SETTINGS (write 1 to clear)
+                                               bit 6 ERR_REFUSED, bit 7 ERR_SETTINGS (write 1 to clear);
+                                               IDLE reads low until 7 clk_core cycles after the core
+                                               domain leaves reset (at most 17 after rst_core_n rises)
 0x004          PERMS       R       0           permutations completed in the current or last tree
 0x005          NODES       R       0           nodes sent in the current or last tree
-0x006          CYCLES      R       0           clk_core cycles from START to the root's transfer
+0x006          CYCLES      R       0           clk_core cycles from the cycle in which the core domain
+                                               performs START (within the START access) to the root's
+                                               transfer
 0x100 + 2k     CONST_LO    W               constant k (0 to 85), bits 31:0
 0x101 + 2k     CONST_HI    W               constant k, bits 63:32; the write commits the constant
 =============  ==========  ======  ==========  ============================================================
 
+Bits that the table does not list read 0 and ignore writes. ``TREE`` holds any field value written, and ``START``
+checks the range. Reads of ``CTRL`` and of the constant addresses return 0.
+
 The reset value of ``TREE`` gives n = 2, S = 1 and L = 8. ``IDLE`` is high when no tree runs and every core is empty.
-``LOADED`` is high once each of the 86 constants has been committed since the core domain left reset.
+``IDLE`` may read low in the 20 ``clk_core`` cycles after a constant write. ``LOADED`` is high once each of the 86
+constants has been committed since the core domain left reset.
+
+``STATUS``, ``PERMS`` and ``NODES`` follow their events within 16 ``clk_core`` cycles. ``ERR_ROW_ORDER`` and
+``ERR_ROW_LENGTH`` are set when the distributor deals the beat to its core, which can be later than the beat's
+transfer while the row's chunk waits for a tile credit or for the 16-chunk window (specification, Row
+distributor), and before the row's leaf node is sent.
 
 A constant is written as ``CONST_LO`` and then ``CONST_HI`` of the same k. The ``CONST_HI`` write commits the 64-bit
 value, with the last ``CONST_LO`` data, to the constant memory of every core. Constants are refused while a tree
-runs. Reads of the constant addresses return 0.
+runs.
 
 Writing 1 to ``START`` starts a tree when all of these hold: no tree runs, ``LOADED`` is 1, 1 <= S <= 6,
 S <= n <= S + 14 and 2^S L <= 512. Otherwise the write is refused: ``ERR_SETTINGS`` is set if the settings are out
@@ -163,7 +177,8 @@ the edge that enters reset until a tree runs again, so no beat is taken and no n
 reset. A register access in flight across the crossing completes once, with
 ``reg_rdata`` 0 if the core side had not answered.
 
-``rst_reg_n`` resets the register domain alone. An access in flight is abandoned and ``reg_ack`` falls. Settings,
+``rst_reg_n`` resets the register domain alone. The register domain enters reset at the first ``clk_reg`` edge
+after ``rst_reg_n`` falls. An access in flight is abandoned there, and ``reg_ack`` falls. Settings,
 constants, status and a running tree are unaffected, because they live in the core domain. The core side of the
 crossing is cleared by the register domain's reset, so a half-done access is neither repeated nor left pending.
 

@@ -180,8 +180,9 @@ u_rc           fakeram7_128x64    sram_128x64  round constants at 0 to 85
 =============  =================  =========  ====================================================================
 
 Every macro is single-ported: one access a cycle, read data in the next cycle, unknown after a cycle without an
-access. A write that arrives from the spine has priority, since the bus has no backpressure, and a read that loses
-is retried in the next cycle.
+access. A write that arrives from the spine has priority, since the bus has no backpressure, and a read of a tile
+or of the pending memory that loses is retried in the next cycle. Constant writes reach the cores only while no
+tree runs, so ``u_rc`` has no retry.
 
 The tile holds one chunk in each of its slots. It has two slots when two chunks fit in its 256 words
 (2^S L <= 256) and one slot otherwise. Chunks fill the slots in ring order, and the ring starts again at slot 0
@@ -197,7 +198,8 @@ slot.
 A merger job arrives as four beats for job slot j: beats 0 and 1 carry the left digest's elements 0, 1 and 2, 3,
 beats 2 and 3 the right digest's. The core gathers two beats in a 256-bit register and writes one word. Jobs start
 in arrival order, and ``credit_job`` pulses once a job's two words have been read into its context. At most eight
-jobs are outstanding per core.
+jobs are outstanding per core. The distributor fills job slots in ring order, and the core takes a job in any free
+slot.
 
 Partition interface
 ~~~~~~~~~~~~~~~~~~~
@@ -209,7 +211,7 @@ Port            Meaning
 ==============  =========================================================================================
 rst_core_sync   synchronous reset, active high
 in_valid        a beat for this core
-in_kind         0 row beat, 1 job beat, 2 constant write
+in_kind         0 row beat, 1 job beat, 2 constant write, only while the core is idle
 in_data         row: two elements; job: two elements; constant: the value in bits 63:0
 in_index        row: the row's leaf index; job: the parent node's index; constant: the address in bits 6:0
 in_level        job: the parent node's level
@@ -221,9 +223,11 @@ credit_job      one-cycle pulse: one job slot is free
 node_*          a push interface: see below
 cfg_chunk_log   S
 cfg_row_quads   L/4 - 1
-stat_idle       no context busy, no row or job held, no node pending or buffered
+stat_idle       no context busy, no beat of a row, job or constant write held, no node pending or buffered
 stat_perm_done  one-cycle pulse for each permutation completed
 ==============  =========================================================================================
+
+A field that the beat's kind does not use is ignored.
 
 ``node_valid`` pushes one node in each cycle in which it is high; the receiver must take it. The receiver drives
 ``node_ready`` from a register. The core pushes only while its registered copy of ``node_ready`` is high, so up to
@@ -241,8 +245,9 @@ page specifies, and sends the beats of chunk c to core c mod 6. It keeps a count
 at START to the core's number of tile slots, less one for each chunk that it starts on the core and plus one for
 each ``credit_tile`` pulse. It starts chunk c only while core c mod 6 has a tile credit and c < c_old + 16, with
 c_old the oldest chunk whose root has not yet been paired or sent as the tree's root. Job beats and constant writes
-share the eastward bus. A job's four beats go out in consecutive cycles and are not interleaved with rows. A
-constant write goes to every core. A job goes to the core with job credit that is next in round-robin order.
+share the eastward bus. A job's four beats go out in consecutive cycles, and a job may go out between two beats of
+a row. A constant write goes to every core. A job goes to the core with job credit that is next in round-robin
+order.
 
 Tree merger
 ~~~~~~~~~~~
@@ -276,6 +281,8 @@ Clock          func      shift     Logic
 clk_core       0.909 ns  10 ns     all but the register domain of reg_port
 clk_reg        4.0 ns    10 ns     register decode of reg_port
 =============  ========  ========  ================================================
+
+Either clock may run at a longer period than the table gives, at any ratio to the other.
 
 The clocks are asynchronous. The only crossings are inside ``reg_port``: a four-phase request and acknowledge
 handshake, each direction through a two-flop synchronizer, with the access's address and data held stable while the

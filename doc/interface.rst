@@ -117,8 +117,8 @@ Address        Name        Access  Reset       Content
 0x006          CYCLES      R       0           clk_core cycles from the cycle in which the core domain
                                                performs START (within the START access) to the root's
                                                transfer
-0x100 + 2k     CONST_LO    W               constant k (0 to 85), bits 31:0
-0x101 + 2k     CONST_HI    W               constant k, bits 63:32; the write commits the constant
+0x100 + 2k     CONST_LO    W                   constant k (0 to 85), bits 31:0
+0x101 + 2k     CONST_HI    W                   constant k, bits 63:32; the write commits the constant
 =============  ==========  ======  ==========  ============================================================
 
 Bits that the table does not list read 0 and ignore writes. ``TREE`` holds any field value written, and ``START``

@@ -168,16 +168,16 @@ and the 16-chunk window then limits the rate, so S = 1 is not held to 36 cycles.
 Memories
 ~~~~~~~~
 
-=============  =================  =========  ====================================================================
-Instance       Macro              Wrapper    Use
-=============  =================  =========  ====================================================================
+=============  =================  ===========  ====================================================================
+Instance       Macro              Wrapper      Use
+=============  =================  ===========  ====================================================================
 u_tile0        fakeram_256x64     sram_256x64  even elements of the rows, one or two chunks
 u_tile1        fakeram_256x64     sram_256x64  odd elements
 u_pending      fakeram7_64x256    sram_64x256  words 0 to 31: pending nodes at {level[2:0], pair[1:0]};
                                                words 32 to 47: job j's left digest at 32 + 2j, right at 33 + 2j;
                                                words 48 to 63 unused
 u_rc           fakeram7_128x64    sram_128x64  round constants at 0 to 85
-=============  =================  =========  ====================================================================
+=============  =================  ===========  ====================================================================
 
 Every macro is single-ported: one access a cycle, read data in the next cycle, unknown after a cycle without an
 access. A write that arrives from the spine has priority, since the bus has no backpressure, and a read of a tile

@@ -199,5 +199,6 @@ Throughput
 
 With L = 8 and 2 <= S <= 6, the block completes at least one permutation every 36 ``clk_core`` cycles in steady
 state, with ``node_ready`` held high and rows offered at every cycle. A tree of N leaves takes N L / 4 + N - 1
-permutations. The figure is measured over a window of the level-0 node transfers: from the transfer of the
-(N/4)-th level-0 node to that of the (3N/4)-th, the cycles counted are divided by (N/2) (L/4 + 1).
+permutations. The figure is measured on a tree of at least 1,024 leaves, over a window of the level-0 node
+transfers: from the transfer of the (N/4)-th level-0 node to that of the (3N/4)-th, the cycles counted are divided
+by (N/2) (L/4 + 1).

@@ -14,6 +14,8 @@ beside_flow=(
   unit-perm_engine-eco
   function-mtb_core
   function-corowa_mtb
+  function-mtb_core-eco
+  function-corowa_mtb-eco
 )
 flow=(all)
 after_flow=(
@@ -49,12 +51,12 @@ run_serially() {
   done
 }
 
-# Beside the flow: the model, the unit benches and the formal check in one lane, the two function
-# checks in another. Each function check builds several simulations at once, so two side by side
-# would not fit in memory.
+# Beside the flow: the model, the unit benches and the formal check in one lane, the function checks
+# of both revisions in another. Each function check builds several simulations at once, so two side
+# by side would not fit in memory.
 run_serially model-check unit reset-rtl formal leaf-wait unit-perm_engine-eco &
 side_jobs=$!
-run_serially function-mtb_core function-corowa_mtb &
+run_serially function-mtb_core function-corowa_mtb function-mtb_core-eco function-corowa_mtb-eco &
 function_jobs=$!
 
 # After the flow, three lanes; after a failed flow each later step would build the missing layouts

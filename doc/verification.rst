@@ -165,6 +165,18 @@ It is measured from the transfer of the (N/4)-th level-0 node to that of the (3N
 (N/2) (L/4 + 1). Both runs fail above the specification's 36 cycles. The workload run also gives the activity for
 power.
 
+The sign-off's bench runs them on trees of 256 leaves (n = 8), which keeps its ten runs within 40 s. ``make
+throughput-large`` builds the same bench and runs both on trees of 1,024 leaves (``+leaves_log=10``), the size
+at which the Interface page states the figure, and ``make throughput-large-eco`` does the same on the revision.
+Each fails unless every run ends in BENCH PASS with a figure. On the RTL of commit 82da148 they read:
+
+==============  ===================  =======================
+Revision        ``+test=workload``   ``+test=throughput_s2``
+==============  ===================  =======================
+base            35.31 (S = 4)        35.23 (S = 2)
+revision        35.10 (S = 4)        35.21 (S = 2)
+==============  ===================  =======================
+
 Pending words
 -------------
 

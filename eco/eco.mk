@@ -52,3 +52,10 @@ unit-perm_engine-eco: $(REVISION)/applied
 # lock, design, bench, coverage and mutants of the revision
 $(addprefix function-,$(REVISION_LEVELS)): function-%: $(REVISION)/applied
 	$(SIGNOFF) signoff/$*.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD_DIR)/signoff-ci/$*
+
+# the revision's throughput runs on a tree of 1,024 leaves
+$(eval $(call large_bench,$(REVISION)/large,$(REVISION)/applied,$(REVISION)/rtl,$(REVISION)/tb))
+
+.PHONY: throughput-large-eco
+throughput-large-eco: $(foreach test,$(LARGE_TESTS),$(REVISION)/large/$(test).log)
+	for log in $^; do scripts/bench_verdict.sh $$log || exit 1; done

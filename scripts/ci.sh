@@ -12,6 +12,8 @@ beside_flow=(
   formal
   leaf-wait
   unit-perm_engine-eco
+  throughput-large
+  throughput-large-eco
   function-mtb_core
   function-corowa_mtb
   function-mtb_core-eco
@@ -54,7 +56,7 @@ run_serially() {
 # Beside the flow: the model, the unit benches and the formal check in one lane, the function checks
 # of both revisions in another. Each function check builds several simulations at once, so two side
 # by side would not fit in memory.
-run_serially model-check unit reset-rtl formal leaf-wait unit-perm_engine-eco &
+run_serially model-check unit reset-rtl formal leaf-wait unit-perm_engine-eco throughput-large throughput-large-eco &
 side_jobs=$!
 run_serially function-mtb_core function-corowa_mtb function-mtb_core-eco function-corowa_mtb-eco &
 function_jobs=$!

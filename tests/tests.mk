@@ -29,3 +29,24 @@ $(addprefix function-,$(LEVELS)): function-%:
 
 ci:
 	scripts/ci.sh
+
+# the throughput runs of the testbench on a tree of 1,024 leaves, too long for the sign-off's bench
+LARGE_TESTS = workload throughput_s2
+LARGE_FLAGS = --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --x-assign unique
+
+define large_bench
+$(1)/sim: $(2)
+	mkdir -p $(1)
+	verilator $$(LARGE_FLAGS) --top-module corowa_mtb_tb -Mdir $(1)/obj -o ../sim -y $(3) -y models \
+	  $(3)/goldilocks_pkg.sv $(4)/poseidon2_ref_pkg.sv $(4)/corowa_mtb_tb.sv > $(1)/build.log 2>&1
+
+$(1)/%.log: $(1)/sim
+	$(1)/sim +test=$$* +leaves_log=10 > $$@.new 2>&1 || true
+	mv $$@.new $$@
+endef
+
+$(eval $(call large_bench,$(BUILD_DIR)/large,$(RTL) tb/corowa_mtb_tb.sv tb/poseidon2_ref_pkg.sv,rtl,tb))
+
+.PHONY: throughput-large
+throughput-large: $(foreach test,$(LARGE_TESTS),$(BUILD_DIR)/large/$(test).log)
+	for log in $^; do scripts/bench_verdict.sh $$log || exit 1; done

@@ -296,7 +296,12 @@ bound of 344 core cycles, and cannot meet 36. Under the base rule a context is
 never idle, because leaves are always available, so S does not change the
 rate. The block-level effects of small chunks (the 16-chunk window at S = 1)
 are outside this model. A permutation alone takes 628 cycles with two lanes
-(full rounds of 31 cycles, partial rounds of 17) and 748 with one.
+(full rounds of 31 cycles, partial rounds of 17) and 748 with one. At the ports
+a lone permutation's node comes later than these figures: a lone merger job's
+node is pushed 22 cycles later at the partition's ports (650 and 770 cycles
+after the edge that samples its first beat), and a lone leaf's node (L = 4)
+leaves the block 28 to 31 cycles later, counted from its row's first beat
+(Verilator runs of single jobs and rows on the RTL of commit d6824e4).
 
 Revised issue rule
 ------------------

@@ -96,10 +96,16 @@ compression, holds a node (l, i) and handles it as follows:
    there and the context is free. If the word holds another pair, the context waits and tries again.
 
 Finishing contexts are served one at a time, so two siblings that finish together cannot both miss each other.
-The pair tag of a pending word is bits 12 to 3 of the node index, compared modulo 2^10 for age. A
-matched digest needs neither a free context nor a free pending word, so leaves that hold every context cannot block
-the pairs that would free them. A context that waits for its word holds a pair whose leaves started after those of
-the word's owner; the owner's sibling is older and in progress, so it finishes without waiting on the younger one.
+The pair tag of a node is bits 12 to 3 of its index, compared modulo 2^10 for age. Service goes round robin by
+context number, but a finishing node below S is deferred while a node of an older pair at the same word is
+finishing. A word is therefore offered to the finishing pairs in age order, whatever the order in which their nodes
+finished and however long ``node_out`` held them. A matched digest needs neither a free context nor a free pending
+word, so leaves that hold every context cannot block the pairs that would free them.
+
+The argument that no context waits for ever needs one property of the core's leaf order: the first node of a pair
+at a word finishes before a node of a younger pair at that word is served. A context then waits only for an older
+pair. The owner of the word is older than the waiting context's pair and its sibling is in progress, so the
+sibling finishes without waiting on the younger pair.
 
 Internal round
 ~~~~~~~~~~~~~~

@@ -118,6 +118,11 @@ module compress_unit (
   logic [1:0]   pick_ctx;
   logic         pick_valid;
   logic [1:0]   candidate;
+  logic [4:0]   context_word [4];
+  logic [9:0]   context_tag [4];
+  logic [3:0]   context_top;
+  logic [9:0]   tag_difference;
+  logic [3:0]   deferred;
   logic         act;
   logic         act_room;
   logic         act_store;
@@ -236,14 +241,43 @@ module compress_unit (
 
   assign job_credit = job_start;
 
-  // next finishing context, round robin
+  // word, pair tag and top flag of each context's node
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      context_word[c] = {level[c][2:0], index[c][2:1]};
+      context_tag[c] = index[c][12:3];
+      context_top[c] = from_job[c] || level[c] == {3'd0, chunk_log};
+    end
+  end
+
+  // A finishing node is deferred while a node of an older pair at its word is finishing, so that a
+  // word is offered to its pairs in age order whatever the order in which they finished or stalled.
+  always_comb begin
+    deferred = 4'd0;
+    tag_difference = 10'd0;
+    for (int c = 0; c < 3; c++) begin
+      for (int d = c + 1; d < 4; d++) begin
+        tag_difference = context_tag[c] - context_tag[d];
+        if (finishing[c] && finishing[d] && !context_top[c] && !context_top[d]
+            && context_word[c] == context_word[d] && tag_difference != 10'd0) begin
+          if (tag_difference[9]) begin
+            deferred[d] = 1'b1;
+          end else begin
+            deferred[c] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // next finishing context that is not deferred, round robin
   always_comb begin
     pick_ctx = 2'd0;
     pick_valid = 1'b0;
     candidate = 2'd0;
     for (int k = 3; k >= 0; k--) begin
       candidate = serve_turn + 2'(k);
-      if (finishing[candidate]) begin
+      if (finishing[candidate] && !deferred[candidate]) begin
         pick_ctx = candidate;
         pick_valid = 1'b1;
       end
@@ -465,6 +499,10 @@ module compress_unit (
   wait_on_older_pair: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     act && act_room && !serve_top && !write_pending && word_valid && !word_match
     |-> 10'(serve_tag - entry_tag[serve_word]) < 10'd512);
+
+  // the pairs at a word span less than half the tag space, so the deferrals have no cycle
+  pick_when_finishing: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    finishing != 4'd0 |-> pick_valid);
 
   no_queue_overflow: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     queue_push |-> queue_count < 4'd8);

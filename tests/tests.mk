@@ -3,7 +3,7 @@
 UNIT_BUILD = $(BUILD_DIR)/unit
 UNIT_FLAGS = --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --x-assign unique
 MEMORY_MODELS = models/fakeram_256x64.v models/fakeram7_64x256.v models/fakeram7_128x64.v
-UNITS = mulred_lane linear_layer perm_engine mtb_core corowa_top
+UNITS = mulred_lane linear_layer perm_engine compress_unit mtb_core corowa_top
 
 .PHONY: model-check unit $(addprefix unit-,$(UNITS)) function $(addprefix function-,$(LEVELS)) ci
 

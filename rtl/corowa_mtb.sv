@@ -37,6 +37,8 @@ module corowa_mtb (
   logic [8:1]         core_reset_stage;
   logic               core_reset;
   logic               reg_reset;
+  logic               core_reset_at_reg;
+  logic               reg_reset_at_core;
   logic               core_in_reset;
   logic               reg_in_reset;
 
@@ -114,16 +116,33 @@ module corowa_mtb (
     .reset (reg_reset)
   );
 
+  // The other domain's reset is caught asynchronously, so that a short pulse is still seen, and its
+  // assertion then passes two plain stages, so that every flop of the register port sees the flag on
+  // the same edge of its own clock.
   reset_sync u_core_reset_reg_sync (
     .clk   (clk_reg),
     .rst_n (rst_core_n),
-    .reset (core_in_reset)
+    .reset (core_reset_at_reg)
+  );
+
+  sync_2ff u_core_reset_reg_flag (
+    .clk     (clk_reg),
+    .clear_n (1'b1),
+    .d       (core_reset_at_reg),
+    .q       (core_in_reset)
   );
 
   reset_sync u_reg_reset_core_sync (
     .clk   (clk_core),
     .rst_n (rst_reg_n),
-    .reset (reg_in_reset)
+    .reset (reg_reset_at_core)
+  );
+
+  sync_2ff u_reg_reset_core_flag (
+    .clk     (clk_core),
+    .clear_n (1'b1),
+    .d       (reg_reset_at_core),
+    .q       (reg_in_reset)
   );
 
   // eight stages to every reset flop of the domain, where core k's copy leaves at stage 6 - k, crosses k + 1

@@ -45,6 +45,7 @@ module reg_port (
   port_state_t  port_state;
   logic         core_register;
   logic         answer_here;
+  logic         cross_start;
   logic [31:0]  local_data;
   logic         cross_request;
   logic         ack_seen;
@@ -89,6 +90,7 @@ module reg_port (
   assign core_register = (reg_addr >= 10'h001 && reg_addr <= 10'h006)
                          || (reg_addr >= 10'h100 && reg_addr <= 10'h1ab);
   assign answer_here = !core_register || core_in_reset;
+  assign cross_start = port_state == PORT_IDLE && reg_req && !answer_here && !ack_seen;
   assign local_data = reg_addr == 10'h000 && !reg_write ? IDENTIFIER : 32'd0;
 
   // an access to the core domain waits for the previous handshake to return to zero
@@ -103,7 +105,7 @@ module reg_port (
           if (reg_req && answer_here) begin
             reg_ack <= 1'b1;
             port_state <= PORT_DONE;
-          end else if (reg_req && !ack_seen) begin
+          end else if (cross_start) begin
             cross_request <= 1'b1;
             port_state <= PORT_CROSSING;
           end
@@ -125,8 +127,10 @@ module reg_port (
     end
   end
 
+  // The held access is taken only as a crossing starts. A reset of the register domain drops the request
+  // at once, but the core side can still act on it until its flag of that reset comes through.
   always_ff @(posedge clk_reg) begin
-    if (port_state == PORT_IDLE) begin
+    if (cross_start && !reg_reset) begin
       hold_write <= reg_write;
       hold_address <= reg_addr;
       hold_data <= reg_wdata;

@@ -1,4 +1,5 @@
 # four-state reset simulations: make -f Makefile -f tests/reset/reset.mk reset-rtl reset-netlist-mtb_core
+# reset-rtl also runs the crossing bench, in which each reset alone cuts register accesses at several clock ratios
 
 RESET_BUILD = $(BUILD_DIR)/reset
 RESET_SEED ?= 1
@@ -28,11 +29,15 @@ reset-rtl: $(if $(RESET_FAULT),$(RESET_BUILD)/fault/node_out.sv)
 	@mkdir -p $(RESET_BUILD)
 	@printf '%s\n' $(RESET_RTL) $(RESET_MODELS) tests/reset/corowa_mtb_reset_tb.sv > $(RESET_BUILD)/corowa_mtb_rtl.f
 	@printf '%s\n' $(RESET_RTL) $(RESET_MODELS) tests/reset/mtb_core_reset_tb.sv > $(RESET_BUILD)/mtb_core_rtl.f
+	@printf '%s\n' $(RESET_RTL) $(RESET_MODELS) tests/reset/crossing_reset_tb.sv > $(RESET_BUILD)/crossing_rtl.f
 	@status=0; \
 	$(call reset_run,corowa_mtb,$(RESET_BUILD)/corowa_mtb_rtl.f,$(RESET_BUILD)/corowa_mtb_rtl.log); \
 	tests/reset/verdict.sh corowa_mtb rtl$(if $(RESET_FAULT),-fault) $(RESET_BUILD)/corowa_mtb_rtl.log $$? || status=1; \
 	$(call reset_run,mtb_core,$(RESET_BUILD)/mtb_core_rtl.f,$(RESET_BUILD)/mtb_core_rtl.log); \
 	tests/reset/verdict.sh mtb_core rtl$(if $(RESET_FAULT),-fault) $(RESET_BUILD)/mtb_core_rtl.log $$? || status=1; \
+	$(call reset_run,crossing,$(RESET_BUILD)/crossing_rtl.f,$(RESET_BUILD)/crossing_rtl.log); \
+	tests/reset/verdict.sh crossing rtl$(if $(RESET_FAULT),-fault) $(RESET_BUILD)/crossing_rtl.log $$? \
+	  "both resets alone against the register port" || status=1; \
 	exit $$status
 
 # The final netlist is read where the layout left it; this target never builds it. The revision's

@@ -581,7 +581,9 @@ module corowa_top_tb;
         rst_core_n = 1'b1;
       end
     join
+    // the register port answers as in reset until its flag of the release comes through
     core_cycles(12);
+    repeat (3) @(posedge clk_reg);
     check(ack_rises - acks == 1, $sformatf("core reset at %0d ns: the write completes once", offset_ns));
     check(const_beats[0] - beats <= 1, $sformatf("core reset at %0d ns: no duplicate constant write", offset_ns));
     reg_get(TREE, value);

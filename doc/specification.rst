@@ -285,8 +285,16 @@ Each reset is synchronized by ``reset_sync``: asserted asynchronously, released 
 The synchronized core reset then passes a reset pipeline of eight register stages to every clk_core flop that is
 reset, including the top's units, so the whole domain leaves reset on one edge. Core k's copy runs through the
 spine, and the top's units take the same number of stages locally. Each side of the crossing is also cleared by the
-other domain's reset, synchronized into its own clock. Only control and valid state is reset. The state file, lane
-stages, tables and bus data are not.
+other domain's reset, synchronized into its own clock. That flag comes from a ``reset_sync`` of the side's own clock,
+which catches even a short pulse, and two plain stages behind it, so every flop of the side sees its assertion and its
+release on the same edge. The register side takes the held address, data and direction only as it raises a request,
+so they stay as the core side saw them until its flag of a register reset comes through. Only control and valid state
+is reset. The state file, lane stages, tables and bus data are not.
+
+Either side can leave reset first, at any ratio of the clocks. A request that the register side raises while the core
+side is still held, by the core reset or by its flag of the register reset, waits there and is performed once on
+release. A core side that is released first sees no request until a new one is raised, because the request in flight
+when the reset was asserted has fallen while both sides were held, which the minimum reset length ensures.
 
 In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. The kit's muxed scan flop has an inverting output,
 so chains invert. Each chain holds one clock domain. The partition has four chains; the top's chains 0 to 3 pass

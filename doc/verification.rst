@@ -481,6 +481,25 @@ The partition's final netlist (``build/mtb_core/final/mtb_core.v``) runs in the 
 models and their timing blocks off. The platform models only the RVT cells, so the make fragment writes copies
 renamed to the LVT and SLVT cells into ``build/reset/cells``, which share the RVT cells' logic.
 
+``reset-rtl`` also runs ``crossing_reset_tb``, in which each reset alone cuts register accesses. It runs 16 rounds
+at each of six pairs of clock periods:
+
+=========  ======  ======  ======  =====  =====  ======
+clk_core   909     12,000  909     4,100  2,300  30,000
+clk_reg    4,000   4,000   37,000  4,000  9,100  3,100
+=========  ======  ======  ======  =====  =====  ======
+
+Periods are in ps. In each round one reset falls during a ``TREE`` write, or for the core reset sometimes a
+``STATUS`` read, at a random time or 1 to 20 ps before a rising edge of either clock. It is held for the minimum
+length or up to two ``clk_reg`` periods longer, and while ``rst_reg_n`` is low the host drives another ``TREE``
+value. An access follows in the first ``clk_reg`` cycle after the release. A zero-delay simulation cannot split
+flops inside their aperture, so the bench checks instead that each flag of the other domain's reset at
+``reg_port`` changes only in the time step of a rising edge of the clock that samples it. It also checks that
+``cross_request`` is low a cycle after the register side sees the core reset, that no request from before a reset
+is pending when the core side leaves it, and that every access in flight at a core reset completes. ``TREE`` must
+then hold its reset value or the value written after the release (core reset), or the value from before the round
+or the one being written, and never the value driven during the reset (register reset).
+
 The runs are::
 
     make -f Makefile -f tests/reset/reset.mk reset-rtl

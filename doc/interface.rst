@@ -175,9 +175,10 @@ rst_reg_n     4 clk_reg periods and 16 clk_core periods (16 ns in func)     cros
 ============  ============================================================  ==================================
 
 The core domain leaves reset at most 10 ``clk_core`` cycles after ``rst_core_n`` rises (two synchronizer stages and
-the eight-stage reset pipeline). From then on ``row_ready`` may rise once a tree is started. A register access
-may start in the first ``clk_reg`` cycle after ``rst_reg_n`` rises; it is answered once the synchronizers have
-released the crossing.
+the eight-stage reset pipeline). From then on ``row_ready`` may rise once a tree is started. The register port
+answers core-domain registers as in reset until at most five ``clk_reg`` edges after ``rst_core_n`` rises.
+A register access may start in the first ``clk_reg`` cycle after ``rst_reg_n`` rises; it is answered once the
+synchronizers have released the crossing.
 
 Throughput
 ----------

@@ -26,19 +26,28 @@ $(REVISION)/applied: $(REVISION)/sources.inputs
 
 $(REVISION_RTL) $(REVISION)/tb/corowa_mtb_tb.sv: $(REVISION)/applied
 
-# longest leaf wait on the revised engine, two compression contexts against two leaf contexts
-$(REVISION)/unit/leaf_wait.inputs: FORCE
+# longest leaf wait on the revised engine at each lane count, against two, one and no compression contexts
+LEAF_WAIT_LANES = 2 1
+LEAF_WAIT_LOGS = $(foreach lanes,$(LEAF_WAIT_LANES),$(REVISION)/leaf_wait_$(lanes)/run.log)
+
+$(REVISION)/leaf_wait.inputs: FORCE
 	@$(STAMP) $@ eco/leaf_wait_tb.sv $(REVISION_PATCHES) $(RTL) $(MEMORY_MODELS)
 
-$(REVISION)/unit/run.log: $(REVISION)/applied $(REVISION)/unit/leaf_wait.inputs
-	verilator $(UNIT_FLAGS) --top-module leaf_wait_tb -Mdir $(REVISION)/unit -o sim -y $(REVISION)/rtl -y models \
-	  $(REVISION)/rtl/goldilocks_pkg.sv eco/leaf_wait_tb.sv > $(REVISION)/unit/build.log 2>&1
-	$(REVISION)/unit/sim > $@.new 2>&1 || true
+$(REVISION)/leaf_wait_%/run.log: $(REVISION)/applied $(REVISION)/leaf_wait.inputs
+	mkdir -p $(@D)
+	verilator $(UNIT_FLAGS) --top-module leaf_wait_tb -GLANES=$* -Mdir $(@D) -o sim -y $(REVISION)/rtl -y models \
+	  $(REVISION)/rtl/goldilocks_pkg.sv eco/leaf_wait_tb.sv > $(@D)/build.log 2>&1
+	$(@D)/sim > $@.new 2>&1 || true
 	mv $@.new $@
 
-leaf-wait: $(REVISION)/unit/run.log
-	grep '^FIGURE' $<
-	scripts/unit_verdict.sh $<
+# every lane count is judged, also after a failing one
+leaf-wait: $(LEAF_WAIT_LOGS)
+	status=0; \
+	for log in $^; do \
+	  grep -H '^FIGURE' $$log; \
+	  scripts/unit_verdict.sh $$log || status=1; \
+	done; \
+	exit $$status
 
 # the engine's unit bench with the cycle model of the revised rule
 unit-perm_engine-eco: $(REVISION)/applied

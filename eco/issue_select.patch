@@ -8,7 +8,7 @@
  
    // s-box in its cycle 0
    output logic [3:0]            issue_grant,
-@@ -166,16 +167,68 @@
+@@ -166,16 +167,69 @@
      lane_next = !fits[0];
    end
  
@@ -57,8 +57,9 @@
    end
  
 +  // aging: the timer counts cycles in which a leaf is ready and not issued. At the threshold it ages every
-+  // waiting leaf and starts again; the threshold leaves room for the 12 cycles that lanes can be booked ahead.
-+  localparam logic [5:0] AGING_THRESHOLD = 6'd52;
++  // waiting leaf and starts again. The threshold is 64 less the cycles that the aged leaves may take to issue
++  // behind the slots already booked: 12 with two lanes, and 20 with one, where each s-box holds four slots.
++  localparam logic [5:0] AGING_THRESHOLD = LANES == 2 ? 6'd52 : 6'd44;
 +
 +  logic [5:0] timer_q;
 +  logic [5:0] timer_next;
@@ -80,7 +81,7 @@
    logic [3:0] external_q;
  
    always_ff @(posedge clk) begin
-@@ -184,15 +237,23 @@
+@@ -184,15 +238,23 @@
        grant_q <= '0;
        busy_q <= '0;
        external_q <= '0;
@@ -104,7 +105,7 @@
      lane_q <= lane_next;
    end
  
-@@ -375,6 +436,22 @@
+@@ -375,6 +437,22 @@
      assert property (@(posedge clk) disable iff (rst || !reset_seen) lane_uses[l] <= 3'd1);
    end
  

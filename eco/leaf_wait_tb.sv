@@ -1,8 +1,13 @@
-module leaf_wait_tb;
+module leaf_wait_tb #(
+  parameter int LANES = 2
+);
 
   localparam int WAIT_LIMIT = 64;
   localparam int CYCLES = 60000;
-  localparam int SCENARIOS = 4;
+  localparam int GAPS = 4;
+  localparam int MIXES = 3;
+  localparam int SCENARIOS = GAPS * MIXES;
+  localparam int DRAIN_LIMIT = 5000;
 
   logic         clk = 1'b0;
   logic         rst;
@@ -23,7 +28,7 @@ module leaf_wait_tb;
   logic         perm_done;
 
   perm_engine #(
-    .LANES (2)
+    .LANES (LANES)
   ) dut (
     .clk            (clk),
     .rst            (rst),
@@ -59,8 +64,10 @@ module leaf_wait_tb;
     end
   endtask
 
-  // contexts 0 and 1 compress and contexts 2 and 3 hash leaves; each starts again a random gap after its done
-  // pulse, so that the two kinds drift against each other and against the aging timer
+  // each context keeps one kind of work for a spell and starts again a random gap after its done pulse, so
+  // that the kinds drift against each other and against the aging timer. The spells take two, one and no
+  // compression contexts, so that two, three and four leaves can be aged at one expiry.
+  logic [3:0] mixes [MIXES] = '{4'b0011, 4'b0001, 4'b0000};
   logic [3:0] compression = 4'b0011;
   logic [3:0] idle;
   int         restart_at [4];
@@ -74,6 +81,7 @@ module leaf_wait_tb;
   int         longest_wait;
   int         leaf_issues;
   int         both_cycles;
+  int         most_aged;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -102,12 +110,16 @@ module leaf_wait_tb;
       if ($countones(compression & dut.full) == 2 && $countones(ready & ~compression) == 2) begin
         both_cycles++;
       end
+      if ($countones(dut.u_issue.aged_q) > most_aged) begin
+        most_aged = $countones(dut.u_issue.aged_q);
+      end
     end
   end
 
-  task automatic run_scenario(input int gap);
+  task automatic run_scenario(input int gap, input logic [3:0] kinds);
     int started;
     max_gap = gap;
+    compression = kinds;
     for (int c = 0; c < 4; c++) begin
       restart_at[c] = $urandom_range(gap * 4 + 200);
     end
@@ -139,6 +151,12 @@ module leaf_wait_tb;
     @(negedge clk);
     load_valid = 1'b0;
     start_valid = 1'b0;
+
+    // drain before the next spell, whose kinds the running contexts would not have
+    for (int k = 0; k < DRAIN_LIMIT && running != '0; k++) begin
+      @(negedge clk);
+    end
+    check(running == '0, $sformatf("contexts %b still running %0d cycles after the spell", running, DRAIN_LIMIT));
   endtask
 
   initial begin
@@ -156,6 +174,7 @@ module leaf_wait_tb;
     longest_wait = 0;
     leaf_issues = 0;
     both_cycles = 0;
+    most_aged = 0;
     repeat (4) @(negedge clk);
     rst = 1'b0;
 
@@ -168,16 +187,20 @@ module leaf_wait_tb;
     @(negedge clk);
     rc_write = 1'b0;
 
-    // back-to-back permutations, then gaps of up to one and up to three partial rounds
-    for (int s = 0; s < SCENARIOS; s++) begin
-      run_scenario(s == 0 ? 0 : 17 * s);
+    // for each mix, back-to-back permutations, then gaps of up to one, two and three partial rounds
+    for (int m = 0; m < MIXES; m++) begin
+      for (int g = 0; g < GAPS; g++) begin
+        run_scenario(17 * g, mixes[m]);
+      end
     end
 
     $display("leaf s-boxes issued %0d; cycles with two compressions in full rounds and two leaves ready %0d",
              leaf_issues, both_cycles);
+    $display("LANES %0d: at most %0d leaves aged at once", LANES, most_aged);
     $display("FIGURE longest_leaf_wait %0d", longest_wait);
     check(leaf_issues > 0, "no leaf s-box issued");
     check(both_cycles > 0, "two compressions in full rounds never met two ready leaves");
+    check(most_aged == 4, "four leaves never aged at one expiry");
     check(longest_wait <= WAIT_LIMIT, $sformatf("a leaf waited %0d cycles, above %0d", longest_wait, WAIT_LIMIT));
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
@@ -185,7 +208,7 @@ module leaf_wait_tb;
 
   // watchdog
   initial begin
-    #(10 * (SCENARIOS * CYCLES + 2000));
+    #(10 * (SCENARIOS * (CYCLES + DRAIN_LIMIT) + 2000));
     $display("FAIL watchdog");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;

@@ -68,7 +68,7 @@
 +      end
 +    end
 +
-+    // aging: the timer counts cycles with a ready leaf not issued, and at 52 ages every such leaf
++    // aging: the timer counts cycles with a ready leaf not issued, and at the threshold ages every such leaf
      for (int c = 0; c < 4; c++) begin
 -      if (((model_phase[c] == M_FULL && model_issued[c] < 8) || (model_phase[c] == M_PARTIAL && model_partial_ready[c]))
 -          && (chosen < 0 || model_age[c] < model_age[chosen])) begin
@@ -79,7 +79,7 @@
        end
      end
 -    if (fits && chosen >= 0) begin
-+    if (model_timer == 52) begin
++    if (model_timer == (LANES == 2 ? 52 : 44)) begin
 +      for (int c = 0; c < 4; c++) begin
 +        model_aged[c] = model_aged[c] || waiting[c];
 +      end

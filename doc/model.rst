@@ -282,12 +282,12 @@ The rate is measured over 2,400 permutations after 400 of warm-up.
    * - 1
      - 2
      - revised
-     - 348.1
-     - 58.0
+     - 352.1
+     - 58.7
    * - 1
      - 6
      - revised
-     - 350.4
+     - 350.1
      - 58.4
 
 Two lanes meet the 36 cycles with 4% margin, at 83% lane occupancy (the bound
@@ -306,53 +306,109 @@ merger jobs) priority over leaf contexts. It is modeled as follows:
 
 * a shared 6-bit timer counts in every cycle in which a leaf context has an
   S-box ready and does not issue, and holds otherwise
-* in a cycle in which the timer reads 52 (64 less the 12-cycle reservation
-  table), the aging flop of every leaf context that is waiting in that cycle
-  is set and the timer restarts from 0
+* in a cycle in which the timer reads the aging threshold (52 with two lanes,
+  44 with one), the aging flop of every leaf context that is waiting in that
+  cycle is set and the timer restarts from 0
 * no compression S-box issues while any aging flop is set
 * an aging flop clears when its context issues
 * among leaves, an aged leaf goes before one that is not aged, and age decides
   otherwise.
 
-A leaf's wait is counted from the cycle in which it has an S-box ready (or the
-cycle after its previous issue) to its issue. Two leaf contexts run against
-two compression contexts, either real compressions back to back or requesters
-that have an S-box ready in every cycle (a saturating load), from 20 random
-starting phases of 20,000 cycles each.
+The threshold leaves room for the time from an expiry to the issue of the last
+leaf that it ages. ``aging_delay`` finds the longest such time by trying every
+pattern of S-boxes issued in the 11 cycles up to the expiry, the expiry's own
+cycle included, after which only the aged leaves issue, each in the first cycle
+in which a footprint fits:
 
-.. list-table:: Longest leaf wait, LANES = 2
+.. list-table:: Cycles from an expiry to the issue of the last aged leaf
+   :header-rows: 1
+
+   * - Aged leaves
+     - LANES = 2
+     - LANES = 1
+   * - 1
+     - 5
+     - 7
+   * - 2
+     - 6
+     - 10
+   * - 3
+     - 7
+     - 14
+   * - 4
+     - 8
+     - 20
+
+The schedule fails when a delay exceeds what the threshold allows (12 cycles
+with two lanes, 20 with one).
+
+A leaf's wait is counted from the cycle in which it has an S-box ready (or the
+cycle after its previous issue) to its issue. The leaves run against a fixed
+load of two or one compression contexts, either real compressions back to back
+or requesters that have an S-box ready in every cycle (a saturating load), or
+beside the core's own work at S = 1, in which every context takes leaves,
+compressions and merger jobs, so that up to four leaves are aged at once. Each
+load runs from 20 random starting phases of 20,000 cycles.
+
+.. list-table:: Longest leaf wait (cycles)
    :header-rows: 1
 
    * - Rule
-     - Saturating load
-     - Two compression contexts
+     - LANES
+     - Two saturating
+     - Two compressions
+     - One saturating
+     - One compression
+     - Own work
    * - revised, as above
+     - 2
      - 57
      - 58
+     - 57
+     - 58
+     - 58
+   * - revised, as above
+     - 1
+     - 50
+     - 52
+     - 52
+     - 57
+     - 59
    * - revised, but leaves ordered by age alone
+     - 2
      - 70
      - 70
+     -
+     -
+     -
    * - compressions blocked only until one aged leaf has issued
+     - 2
      - 4,612
      - 126
+     -
+     -
+     -
 
-The revised rule keeps every leaf within 64 cycles (58 at most, and 58 also
-with ``--seeds 120``). Two details matter. Aged leaves must go ahead of other
-leaves, because otherwise a leaf in a full round keeps the single issue slot
-while the blocked period lasts, and the other aged leaf waits 70 cycles. Compressions must stay
-blocked until every aging flop is clear. With the weaker rule the older aged
-leaf issues, compressions resume, and the other leaf waits for a later timer
-period (126 cycles), or, under a saturating load, until the older leaf's whole
-permutation has ended (4,612 cycles).
+The revised rule keeps every leaf within 64 cycles, also with ``--seeds 120``
+(58 cycles at most with two lanes, 62 with one). Two details matter. Aged
+leaves must go ahead of other leaves, because otherwise a leaf in a full round
+keeps the single issue slot while the blocked period lasts, and the other aged
+leaf waits 70 cycles. Compressions must stay blocked until every aging flop is
+clear. With the weaker rule the older aged leaf issues, compressions resume,
+and the other leaf waits for a later timer period (126 cycles), or, under a
+saturating load, until the older leaf's whole permutation has ended (4,612
+cycles). With one lane and the two-lane threshold of 52, the core's own work
+let a leaf wait 67 cycles (``--seeds 5``).
 
 Self-test
 ---------
 
 ``python3 -m model check`` runs the unit tests in ``model/test_model.py`` and
-ends with a line of the form ``17 passed, 0 failed``. They cover the reduction,
+ends with a line of the form ``19 passed, 0 failed``. They cover the reduction,
 the layers against their matrices, the Grain generator against the published
 BN254 constants, the constant address map, the minimal polynomial and the
 irreducibility test against sympy, the design diagonal (pass) and the all-ones
 diagonal (fail), the sponge and tree counts (N L / 4 + N - 1 permutations,
 2N - 1 nodes), the committed known-answer files, the merger's exact bound, the
-single-permutation latency and the revised rule's 64-cycle limit.
+single-permutation latency, the revised rule's 64-cycle limit at both lane
+counts and the aging delays against the thresholds.

@@ -100,18 +100,31 @@ def schedule_job(task):
         return task, rate
     if task[0] == "latency":
         return task, schedule.single_latency(task[1])
-    _, rule, saturating, seeds = task
-    return task, max(schedule.leaf_wait(rule, saturating, seed=seed)[0]
+    if task[0] == "delay":
+        return task, schedule.aging_delay(task[1], task[2])
+    _, rule, lanes, contexts, saturating, seeds = task
+    return task, max(schedule.leaf_wait(rule, saturating, lanes=lanes, compression_contexts=contexts,
+                                        seed=seed)[0]
                      for seed in range(1, seeds + 1))
 
 
+# fixed compression contexts and whether they saturate; with none the core runs its own work
+WAIT_LOADS = [(2, True), (2, False), (1, True), (1, False), (0, False)]
+WAIT_LOAD_NAMES = {(2, True): "two saturating requesters", (2, False): "two compression contexts",
+                   (1, True): "one saturating requester", (1, False): "one compression context",
+                   (0, False): "leaves, compressions, merger jobs"}
+
+
 def command_schedule(args):
-    from .schedule import CONTEXTS
+    from .schedule import AGING_ALLOWANCE, CONTEXTS, WAIT_LIMIT, aging_threshold
     tasks = [("rate", lanes, s, rule) for lanes in (2, 1) for s in (2, 6)
              for rule in ("oldest", "revised")]
-    tasks += [("wait", rule, saturating, args.seeds) for rule in ("revised", "revised_plain", "weak")
+    tasks += [("wait", "revised", lanes, contexts, saturating, args.seeds) for lanes in (2, 1)
+              for contexts, saturating in WAIT_LOADS]
+    tasks += [("wait", rule, 2, 2, saturating, args.seeds) for rule in ("revised_plain", "weak")
               for saturating in (True, False)]
     tasks += [("latency", lanes) for lanes in (2, 1)]
+    tasks += [("delay", lanes, aged) for lanes in (2, 1) for aged in range(1, CONTEXTS + 1)]
     with multiprocessing.Pool(THREADS) as pool:
         results = dict(pool.map(schedule_job, tasks))
 
@@ -136,20 +149,34 @@ def command_schedule(args):
         print("block cycles per permutation, %s: %s (requirement 36)" % (name, ", ".join(figures)))
 
     print()
-    print("longest leaf wait, two leaf contexts, %d seeds of 20000 cycles" % args.seeds)
+    print("revised rule, cycles from an expiry to the issue of the last of k aged leaves")
+    for lanes in (2, 1):
+        delays = [results[("delay", lanes, aged)] for aged in range(1, CONTEXTS + 1)]
+        print("LANES=%d: %s; allowed %d, threshold %d"
+              % (lanes, ", ".join("k=%d %d" % (k + 1, d) for k, d in enumerate(delays)),
+                 AGING_ALLOWANCE[lanes], aging_threshold(lanes)))
+        ok = ok and max(delays) <= AGING_ALLOWANCE[lanes]
+
+    print()
+    print("longest leaf wait, %d seeds of 20000 cycles" % args.seeds)
     names = {"revised": "compression blocked while any aging flop is set",
              "revised_plain": "same, leaves by age only",
              "weak": "compression blocked until one aged leaf has issued"}
-    for rule in ("revised", "revised_plain", "weak"):
+    for lanes in (2, 1):
+        for contexts, saturating in WAIT_LOADS:
+            wait = results[("wait", "revised", lanes, contexts, saturating, args.seeds)]
+            print("%-50s LANES=%d %-34s %5d cycles"
+                  % (names["revised"], lanes, WAIT_LOAD_NAMES[(contexts, saturating)], wait))
+    for rule in ("revised_plain", "weak"):
         for saturating in (True, False):
-            load = "saturating requesters" if saturating else "two compression contexts"
-            wait = results[("wait", rule, saturating, args.seeds)]
-            print("%-50s %-26s %5d cycles" % (names[rule], load, wait))
-    revised = max(results[("wait", "revised", s, args.seeds)] for s in (True, False))
-    weak = max(results[("wait", "weak", s, args.seeds)] for s in (True, False))
-    print("longest leaf wait %d cycles with the revised rule, %d with the weaker rule (limit 64)"
-          % (revised, weak))
-    ok = ok and revised <= 64
+            wait = results[("wait", rule, 2, 2, saturating, args.seeds)]
+            print("%-50s LANES=2 %-34s %5d cycles"
+                  % (names[rule], WAIT_LOAD_NAMES[(2, saturating)], wait))
+    revised = max(results[task] for task in results if task[:2] == ("wait", "revised"))
+    weak = max(results[("wait", "weak", 2, 2, s, args.seeds)] for s in (True, False))
+    print("longest leaf wait %d cycles with the revised rule, %d with the weaker rule (limit %d)"
+          % (revised, weak, WAIT_LIMIT))
+    ok = ok and revised <= WAIT_LIMIT
     print("SCHEDULE %s" % ("PASS" if ok else "FAIL"))
     return 0 if ok else 1
 

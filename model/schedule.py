@@ -6,7 +6,7 @@ PARTIAL_LOOP = 17
 EXTERNAL_CYCLES = 4
 SETUP_CYCLES = 2
 MERGER_DELAY = 40
-AGING_THRESHOLD = 64 - 12
+WAIT_LIMIT = 64
 TIMER_MODULUS = 64
 RING = 32
 
@@ -24,6 +24,59 @@ def footprints(lanes):
     if lanes == 1:
         return [((2, 1), (6, 1), (7, 1), (11, 1))]
     raise ValueError("LANES must be 1 or 2")
+
+
+# cycles that the revised rule allows from an expiry of the timer to the issue of the last leaf it ages
+AGING_ALLOWANCE = {2: 12, 1: 20}
+
+
+def aging_threshold(lanes):
+    return WAIT_LIMIT - AGING_ALLOWANCE[lanes]
+
+
+def aging_delay(lanes, aged):
+    """Longest time from an expiry to the issue of the last of its aged leaves.
+
+    Every pattern of S-boxes issued in the cycles up to the expiry is tried, the
+    expiry's own cycle included, since bookings reach 11 cycles ahead. After the
+    expiry only the aged leaves issue, each in the first cycle in which a
+    footprint fits.
+    """
+    choices = footprints(lanes)
+    history = max(offset for footprint in choices for offset, _ in footprint)
+
+    def free(booked, cycle):
+        for footprint in choices:
+            if all(not booked.get(cycle + offset, 0) & mask for offset, mask in footprint):
+                return footprint
+        return None
+
+    def book(booked, cycle, footprint):
+        for offset, mask in footprint:
+            booked[cycle + offset] = booked.get(cycle + offset, 0) | mask
+
+    longest = 0
+    for pattern in range(1 << history):
+        booked = {}
+        possible = True
+        for bit in range(history):
+            cycle = bit - history + 1
+            if pattern >> bit & 1:
+                footprint = free(booked, cycle)
+                if footprint is None:
+                    possible = False
+                    break
+                book(booked, cycle, footprint)
+        if not possible:
+            continue
+        cycle = 0
+        for _ in range(aged):
+            cycle += 1
+            while free(booked, cycle) is None:
+                cycle += 1
+            book(booked, cycle, free(booked, cycle))
+        longest = max(longest, cycle)
+    return longest
 
 
 def is_partial(round_index):
@@ -63,6 +116,7 @@ class Core:
     def __init__(self, lanes, chunk_log, rule="oldest", leaf_permutations=2,
                  compression_contexts=0, saturating=False, seed=1):
         self.footprints = footprints(lanes)
+        self.aging_threshold = aging_threshold(lanes)
         self.chunk_log = chunk_log
         self.rule = rule
         self.leaf_permutations = leaf_permutations
@@ -246,7 +300,7 @@ class Core:
         # aging timer of the revised rule
         if self.rule != "oldest":
             waiting = [c for c in ready if not c.is_compression() and c is not chosen]
-            if self.timer == AGING_THRESHOLD:
+            if self.timer == self.aging_threshold:
                 for context in waiting:
                     context.aged = True
                 if waiting:
@@ -271,11 +325,11 @@ def steady_rate(lanes, chunk_log, rule="oldest", permutations=2400, warmup=400, 
     return (end - start) / permutations, core
 
 
-def leaf_wait(rule, saturating, lanes=2, cycles=20000, seed=1):
-    core = Core(lanes, chunk_log=1, rule=rule, compression_contexts=2,
+def leaf_wait(rule, saturating, lanes=2, compression_contexts=2, cycles=20000, seed=1):
+    core = Core(lanes, chunk_log=1, rule=rule, compression_contexts=compression_contexts,
                 saturating=saturating, seed=seed)
     # leaf contexts start at random phases so that their rounds drift against the timer
-    for context in core.contexts[2:]:
+    for context in core.contexts[compression_contexts:]:
         core.take_work(context, core.rng.randrange(200))
     core.run(cycles)
     open_waits = [core.cycle - c.waiting_since for c in core.contexts

@@ -9,7 +9,8 @@ from .matrix_check import (check_internal, is_irreducible, minimal_polynomial,
 from .merger import SCENARIOS, TABLE_ENTRIES, brute_force_bound, simulate, zero_latency_bound
 from .poseidon2 import (external_layer, external_matrix, internal_layer, internal_matrix,
                         matrix_vector, permute)
-from .schedule import leaf_wait, single_latency, steady_rate
+from .schedule import (AGING_ALLOWANCE, CONTEXTS, aging_delay, leaf_wait, single_latency,
+                       steady_rate)
 from .tree import compress, leaf_hash, make_row, merkle_tree, node_count, permutation_count
 
 BN254 = 21888242871839275222246405745257275088548364400416034343698204186575808495617
@@ -132,3 +133,14 @@ class Schedule(unittest.TestCase):
     def test_revised_leaf_wait(self):
         wait, _ = leaf_wait("revised", True, cycles=5000, seed=1)
         self.assertLessEqual(wait, 64)
+
+    def test_revised_leaf_wait_one_lane(self):
+        # the core's own work ages up to four leaves at once, which two-lane thresholds let wait 66 cycles
+        for seed in range(1, 5):
+            wait, _ = leaf_wait("revised", False, lanes=1, compression_contexts=0, cycles=10000, seed=seed)
+            self.assertLessEqual(wait, 64)
+
+    def test_aging_allowance(self):
+        for lanes in (2, 1):
+            delay = max(aging_delay(lanes, aged) for aged in range(1, CONTEXTS + 1))
+            self.assertLessEqual(delay, AGING_ALLOWANCE[lanes])

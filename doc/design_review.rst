@@ -35,8 +35,9 @@ DR-5   moderate  A full round's 32 products did not fit a    Every S-box issues 
 DR-6   moderate  With S = 1 and an 8-chunk window the        Window of 12 chunks (16 since R3-1); 36     ``test=throughput_s2``
                  rate lands above 36 cycles.                 cycles held for 2 <= S <= 6 at L = 8.
 DR-7   moderate  In the revised rule a leaf that became      The timer counts while a leaf waits; the    ``test=leaf_wait`` and the other runs of
-                 ready just after the timer wrapped waited   aging flops set at 52; compressions         the revision's bench (wait assertion in
-                 past 71 cycles.                             blocked while any aging flop is set.        ``issue_select``); ``make leaf-wait``
+                 ready just after the timer wrapped waited   aging flops set at 52 (44 with one lane);   the revision's bench (wait assertion in
+                 past 71 cycles.                             compressions blocked while any aging flop   ``issue_select``); ``make leaf-wait`` at
+                                                             is set.                                     both lane counts
 DR-8   moderate  Pending words addressed by {level[3:0],     Words 0 to 31 for in-chunk levels, 32 to    ``test=deep``; assertion on u_pending's
                  slot} let a merger job at level 16          47 for the pairs of up to 8 jobs.           address map
                  overwrite level-0 digests.

@@ -302,17 +302,35 @@ Compression contexts (a core's own compressions and merger jobs) take priority o
 have an S-box that fits. A shared 6-bit timer and one aging flop per context bound a leaf's wait:
 
 - The timer counts while some leaf context is ready and not issued, and holds its value otherwise.
-- When it reaches 52 (64 cycles less the 12 cycles of the longest lane booking), the aging flop of every leaf
-  context that is waiting is set, and the timer restarts from zero.
+- When it reaches the aging threshold (52 with two lanes, 44 with one), the aging flop of every leaf context that
+  is waiting is set, and the timer restarts from zero.
 - While any aging flop is set, no new compression S-box issues. A leaf's aging flop clears when that leaf issues.
 - A leaf that starts to wait while aging flops are set is covered by the restarted timer.
 - Among leaves, an aged leaf issues before one that is not aged. Ordered by age alone, a leaf waited 70 cycles in
   the reference model's schedule.
 
+The threshold is 64 cycles less the longest time that the leaves aged at one expiry can take to issue. A leaf that
+starts to wait just after an expiry has waited threshold + 1 cycles when the timer next expires and ages it, so a
+leaf that issues d cycles after that expiry has waited threshold + d cycles. At most four leaf contexts are aged at
+one expiry, all four only when every context hashes leaves and no S-box fits in that cycle. After the expiry only
+aged leaves issue, each in the first cycle in which its whole footprint is clear of the slots booked by the S-boxes
+issued in the 11 cycles up to and including the expiry:
+
+=====  =============================  ================================  ==============================  =========
+LANES  Footprint                      Two S-boxes cannot issue          Last of four aged leaves        Threshold
+=====  =============================  ================================  ==============================  =========
+2      lane L at 2 and 10, both at 6  4 cycles apart, or 8 on one lane  at most 8 cycles after expiry   52
+1      2, 6, 7 and 11                 1, 4, 5 or 9 cycles apart         at most 20 cycles after expiry  44
+=====  =============================  ================================  ==============================  =========
+
+The delays come from the reference model's search over every pattern of those bookings. With two lanes the threshold
+leaves the 12 cycles of the longest lane booking, which covers the 8 cycles. With one lane each S-box holds four
+slots of the single lane, so three aged leaves can take 14 cycles and four take 20, and the threshold is 64 - 20.
+
 Blocking compressions until every aging flop is clear, and not only until one aged leaf has issued, keeps a second
 waiting leaf within 64 cycles: with two compression contexts in full rounds and two leaves waiting, the weaker rule
-lets the second leaf wait about 108 cycles. Synthesized alone, ``issue_select`` grows by 95 gates and 14 flops
-(the timer, four aging and four kind flops). The partition also keeps its ``start_compress`` register, which the
-base's synthesis removes because nothing reads it there. The change alters the order in which nodes leave the
-block, so both revisions are delivered. The base revision's RTL stays frozen; the revision is a patch and a script
-on the routed partition.
+lets the second leaf wait about 108 cycles. Synthesized alone at two lanes, ``issue_select`` grows by 95 gates
+and 14 flops (the timer, four aging and four kind flops). The partition also keeps its ``start_compress``
+register, which the base's synthesis removes because nothing reads it there. The change alters the order in which
+nodes leave the block, so both revisions are delivered. The base revision's RTL stays frozen; the revision is a
+patch and a script on the routed partition.

@@ -551,11 +551,13 @@ netlists too, so the wait is held in two other places:
 
 - An assertion in ``issue_select`` counts the cycles in which each leaf context is ready and not issued, and fails
   a run in which the count reaches 65. It is active in every run of the revision's bench.
-- ``make leaf-wait`` runs the revised ``perm_engine`` alone (``eco/leaf_wait_tb.sv``). Contexts 0 and 1 compress
-  and contexts 2 and 3 hash leaves, each started again after a random gap of up to 0, 17, 34 and 51 cycles in four
-  spells of 60,000 cycles. The bench takes each leaf S-box's wait from ``ready_next`` and ``issue_grant``, prints
-  ``FIGURE longest_leaf_wait`` and fails above 64, or when two compressions in full rounds never meet two ready
-  leaves.
+- ``make leaf-wait`` runs the revised ``perm_engine`` alone (``eco/leaf_wait_tb.sv``), in one simulation at
+  LANES = 2 and one at LANES = 1, and fails when either fails. Each runs three mixes of contexts: contexts 0 and 1
+  compress beside two leaf contexts, then context 0 beside three, then all four hash leaves. In every mix each
+  context is started again after a random gap of up to 0, 17, 34 and 51 cycles in four spells of 60,000 cycles,
+  and the engine drains between spells. The bench takes each leaf S-box's wait from ``ready_next`` and
+  ``issue_grant``, prints ``FIGURE longest_leaf_wait`` and fails above 64, when two compressions in full rounds
+  never meet two ready leaves, or when no expiry of the timer ages four leaves at once.
 
 The weaker rule of the review (compressions blocked only until one aged leaf has issued) was built in a copy of
 the revised RTL to see both checks fail:
@@ -563,20 +565,24 @@ the revised RTL to see both checks fail:
 ==================================================  ================  ================
 Run                                                 Revised rule      Weaker rule
 ==================================================  ================  ================
-``make leaf-wait``, longest leaf wait               56 cycles         117 cycles, fails
-``make leaf-wait``, cycles with two compressions    5,632             5,866
-in full rounds and two leaves ready
+``make leaf-wait``, longest leaf wait, LANES = 2    57 cycles         117 cycles, fails
+``make leaf-wait``, longest leaf wait, LANES = 1    61 cycles         227 cycles, fails
+``make leaf-wait``, cycles with two compressions    7,826 and 13,382  6,432 and 7,292
+in full rounds and two leaves ready, LANES = 2
+and 1
 sign-off bench, wait assertion                      holds in all      fails in ``workload``,
                                                     eleven runs       ``throughput_s2``, ``deep``,
                                                                       ``pending_wait`` and the
                                                                       tree of ``leaf_wait``
 ==================================================  ================  ================
 
-The weaker rule's 117 cycles equal the reference model's figure for two compression contexts. With the assertion
-taken out of that copy, ``make leaf-wait`` printed 117 and failed on its own limit. A copy of the top bench that
-reads each core's issue select, which is not part of the project, found at most 57 cycles in the sign-off runs of
-the revision, and 44 to 102 cycles of two compressions in full rounds against two ready leaves in four of the six
-cores in the tree of ``+test=leaf_wait``.
+The ``make leaf-wait`` rows of the weaker rule were run with the wait assertion taken out of that copy, so the
+bench failed on its own limit. With the two-lane threshold of 52 at both lane counts, the one-lane simulation
+stopped on the wait assertion in its first spell with three leaf contexts. A copy of the bench whose three mixes
+all have two compression contexts failed its check on four aged leaves (at most two were aged at once). A copy of
+the top bench that reads each core's issue select, which is not part of the project, found at most 57 cycles in
+the sign-off runs of the revision, and 44 to 102 cycles of two compressions in full rounds against two ready
+leaves in four of the six cores in the tree of ``+test=leaf_wait``.
 
 Unit bench of the engine
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -585,13 +591,14 @@ Unit bench of the engine
 ``tests/unit/perm_engine_tb.sv`` and applies ``eco/perm_engine_tb.patch``, which gives the bench's cycle model the
 revised rule as ``issue_select`` decides it. Each context keeps the kind of its last start. In a cycle in which an
 S-box fits, the oldest ready compression issues unless an aging flop is set, then the oldest aged leaf, then the
-oldest leaf. The timer counts the cycles in which a leaf is ready and not issued, and when it reads 52 it ages
-every such leaf and starts again. An issued leaf's aging flop clears. The bench compares every done pulse with
-the model's, and its order check starts four equal permutations in consecutive cycles with each of the 16
-patterns of kinds and expects the compressions first, each kind in start order. ``make unit-perm_engine`` keeps
-the base's bench on the base RTL. The revised bench was seen to fail on the base RTL and on a copy of the patched
-``issue_select`` in which the three revised-logic mutants of the sign-off's draw (see Coverage and mutants below)
-can be switched on one at a time, the kind flops' one for all four contexts:
+oldest leaf. The timer counts the cycles in which a leaf is ready and not issued, and when it reads the aging
+threshold (52 with two lanes, 44 with one) it ages every such leaf and starts again. An issued leaf's aging flop
+clears. The bench compares every done pulse with the model's, and its order check starts four equal permutations
+in consecutive cycles with each of the 16 patterns of kinds and expects the compressions first, each kind in start
+order. Built at LANES = 1 (``-GLANES=1``, outside make) on the revision, the bench gave 501 passed, 0 failed.
+``make unit-perm_engine`` keeps the base's bench on the base RTL. The revised bench was seen to fail on the base
+RTL and on a copy of the patched ``issue_select`` in which the three revised-logic mutants of the sign-off's draw
+(see Coverage and mutants below) can be switched on one at a time, the kind flops' one for all four contexts:
 
 ===============================================  ==================================================================
 Run                                              Result
@@ -698,6 +705,24 @@ tree, START to root (cycles)               33,093      33,047
 
 At S = 4 the window held 387 permutations on the base and 391 on the revision, and the tree took 35,208 and 35,070
 cycles.
+
+With one lane the rate was measured on a copy of the revision's RTL in which the default of ``mtb_core``'s LANES
+is 1, with the top bench, and this copy is not part of the project. Every run completed its tree with the model's
+nodes and failed only on the 36-cycle limit, which is that of two lanes:
+
+===============================================  ================  ==========================
+Run (one lane, revision)                         Tree              Cycles per permutation
+===============================================  ================  ==========================
+``+test=workload``                               n = 8, S = 4      62.21
+``+test=throughput_s2``                          n = 8, S = 2      63.07
+``+test=workload +leaves_log=10 +chunk_log=2``   n = 10, S = 2     60.41
+``+test=workload +leaves_log=10``                n = 10, S = 4     59.84
+``+test=workload +leaves_log=10 +chunk_log=6``   n = 10, S = 6     59.05
+===============================================  ================  ==========================
+
+The one-lane requirement is a permutation every 60 cycles. The trees of 1,024 leaves meet it at S = 4 and 6 and
+miss it by 0.41 cycles at S = 2. The trees of 256 leaves, in which the start and end of the tree weigh more, miss
+it by 2.2 and 3.1 cycles. The reference model gives 58.4 and 58.7 (Reference model, Issue select model).
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~

@@ -129,11 +129,17 @@ def read_def(path):
 
 def read_settings(level):
     settings = {}
+    statement = ""
     with open(os.path.join("flow", level, "setup.tcl")) as setup:
         for line in setup:
-            match = re.match(r"set (\w+) (.+)$", line.strip())
+            # a braced value may go on over several lines
+            statement = (statement + " " + line.strip()).strip()
+            if statement.count("{") > statement.count("}"):
+                continue
+            match = re.match(r"set (\w+) (.+)$", statement)
             if match:
                 settings[match.group(1)] = match.group(2).strip()
+            statement = ""
     return settings
 
 

@@ -122,6 +122,9 @@ module compress_unit (
   logic [9:0]   context_tag [4];
   logic [3:0]   context_top;
   logic [9:0]   tag_difference;
+  logic [3:0]   order [4];
+  logic [3:0]   ahead [4];
+  logic         leaf_fresh;
   logic [3:0]   deferred;
   logic         act;
   logic         act_room;
@@ -250,21 +253,47 @@ module compress_unit (
     end
   end
 
-  // A finishing node is deferred while a node of an older pair at its word is finishing, so that a
-  // word is offered to its pairs in age order whatever the order in which they finished or stalled.
+  // order[d][c]: the node of context d is of an older pair at the word of context c
   always_comb begin
-    deferred = 4'd0;
+    order = '{default: 4'd0};
     tag_difference = 10'd0;
     for (int c = 0; c < 3; c++) begin
       for (int d = c + 1; d < 4; d++) begin
         tag_difference = context_tag[c] - context_tag[d];
-        if (finishing[c] && finishing[d] && !context_top[c] && !context_top[d]
-            && context_word[c] == context_word[d] && tag_difference != 10'd0) begin
-          if (tag_difference[9]) begin
-            deferred[d] = 1'b1;
-          end else begin
-            deferred[c] = 1'b1;
-          end
+        if (!context_top[c] && !context_top[d] && context_word[c] == context_word[d]
+            && tag_difference != 10'd0) begin
+          order[c][d] = tag_difference[9];
+          order[d][c] = !tag_difference[9];
+        end
+      end
+    end
+  end
+
+  // The order is registered to keep the tag comparison off the service path, so it lags a new leaf by a
+  // cycle, and no context is picked in the cycle after a leaf arrives.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      for (int d = 0; d < 4; d++) begin
+        if (d != c) begin
+          ahead[d][c] <= order[d][c];
+        end
+      end
+    end
+    if (rst) begin
+      leaf_fresh <= 1'b0;
+    end else begin
+      leaf_fresh <= leaf_valid;
+    end
+  end
+
+  // A finishing node is deferred while a node of an older pair at its word is finishing, so that a
+  // word is offered to its pairs in age order whatever the order in which they finished or stalled.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      deferred[c] = 1'b0;
+      for (int d = 0; d < 4; d++) begin
+        if (d != c) begin
+          deferred[c] = deferred[c] | (finishing[d] & ahead[d][c]);
         end
       end
     end
@@ -277,7 +306,7 @@ module compress_unit (
     candidate = 2'd0;
     for (int k = 3; k >= 0; k--) begin
       candidate = serve_turn + 2'(k);
-      if (finishing[candidate] && !deferred[candidate]) begin
+      if (finishing[candidate] && !deferred[candidate] && !leaf_fresh) begin
         pick_ctx = candidate;
         pick_valid = 1'b1;
       end
@@ -502,7 +531,7 @@ module compress_unit (
 
   // the pairs at a word span less than half the tag space, so the deferrals have no cycle
   pick_when_finishing: assert property (@(posedge clk) disable iff (rst || !reset_seen)
-    finishing != 4'd0 |-> pick_valid);
+    finishing != 4'd0 && !leaf_fresh |-> pick_valid);
 
   no_queue_overflow: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     queue_push |-> queue_count < 4'd8);

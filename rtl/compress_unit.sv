@@ -118,13 +118,12 @@ module compress_unit (
   logic [1:0]   pick_ctx;
   logic         pick_valid;
   logic [1:0]   candidate;
-  logic [4:0]   context_word [4];
-  logic [9:0]   context_tag [4];
-  logic [3:0]   context_top;
+  logic [4:0]   next_word [4];
+  logic [9:0]   next_tag [4];
+  logic [3:0]   next_top;
   logic [9:0]   tag_difference;
   logic [3:0]   order [4];
   logic [3:0]   ahead [4];
-  logic         leaf_fresh;
   logic [3:0]   deferred;
   logic         act;
   logic         act_room;
@@ -244,12 +243,18 @@ module compress_unit (
 
   assign job_credit = job_start;
 
-  // word, pair tag and top flag of each context's node
+  // word, pair tag and top flag of each context's node in the next cycle; a leaf is below S
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      context_word[c] = {level[c][2:0], index[c][2:1]};
-      context_tag[c] = index[c][12:3];
-      context_top[c] = from_job[c] || level[c] == {3'd0, chunk_log};
+      if (leaf_select[c]) begin
+        next_word[c] = {3'd0, leaf_index[2:1]};
+        next_tag[c] = leaf_index[12:3];
+        next_top[c] = 1'b0;
+      end else begin
+        next_word[c] = {level[c][2:0], index[c][2:1]};
+        next_tag[c] = index[c][12:3];
+        next_top[c] = from_job[c] || level[c] == {3'd0, chunk_log};
+      end
     end
   end
 
@@ -259,9 +264,8 @@ module compress_unit (
     tag_difference = 10'd0;
     for (int c = 0; c < 3; c++) begin
       for (int d = c + 1; d < 4; d++) begin
-        tag_difference = context_tag[c] - context_tag[d];
-        if (!context_top[c] && !context_top[d] && context_word[c] == context_word[d]
-            && tag_difference != 10'd0) begin
+        tag_difference = next_tag[c] - next_tag[d];
+        if (!next_top[c] && !next_top[d] && next_word[c] == next_word[d] && tag_difference != 10'd0) begin
           order[c][d] = tag_difference[9];
           order[d][c] = !tag_difference[9];
         end
@@ -269,8 +273,8 @@ module compress_unit (
     end
   end
 
-  // The order is registered to keep the tag comparison off the service path, so it lags a new leaf by a
-  // cycle, and no context is picked in the cycle after a leaf arrives.
+  // The order is registered to keep the tag comparison off the service path. It lags a node that a
+  // match or a job loads by a cycle, while that context compresses and is not finishing.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       for (int d = 0; d < 4; d++) begin
@@ -278,11 +282,6 @@ module compress_unit (
           ahead[d][c] <= order[d][c];
         end
       end
-    end
-    if (rst) begin
-      leaf_fresh <= 1'b0;
-    end else begin
-      leaf_fresh <= leaf_valid;
     end
   end
 
@@ -306,7 +305,7 @@ module compress_unit (
     candidate = 2'd0;
     for (int k = 3; k >= 0; k--) begin
       candidate = serve_turn + 2'(k);
-      if (finishing[candidate] && !deferred[candidate] && !leaf_fresh) begin
+      if (finishing[candidate] && !deferred[candidate]) begin
         pick_ctx = candidate;
         pick_valid = 1'b1;
       end
@@ -531,7 +530,7 @@ module compress_unit (
 
   // the pairs at a word span less than half the tag space, so the deferrals have no cycle
   pick_when_finishing: assert property (@(posedge clk) disable iff (rst || !reset_seen)
-    finishing != 4'd0 && !leaf_fresh |-> pick_valid);
+    finishing != 4'd0 |-> pick_valid);
 
   no_queue_overflow: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     queue_push |-> queue_count < 4'd8);

@@ -112,7 +112,7 @@ Plusargs                        Content                                         
 ``+test=deep``                  n = 8, S = 1, L = 4, the deepest tree at S = 1 within the    25,000
                                 time; node (7, 0) must leave while rows are still taken,
                                 so merger jobs at levels up to 7 meet chunks in progress
-``+test=pending_wait``          n = 6, S = 2, L = 4, with ``node_ready`` low for 1,000       14,000
+``+test=pending_wait``          n = 6, S = 2, L = 4, with ``node_ready`` low for 1,000       47,600
                                 cycles after START, then high one cycle in 350 until the
                                 first pending-word wait shows, then high. Fails when no
                                 wait shows (see Pending words)
@@ -189,16 +189,23 @@ S <= l < n is taken. It also stops following a core at the core's first wait, be
 does not show at the port. At every wait that it sees, the pair in the word must be older than the waiting node's
 pair, or the run fails.
 
-``+test=pending_wait`` fails unless a wait shows. In core 0, leaf 48 of chunk 12 waits for the word held by pair 12
-of chunk 6. The wait begins about 3,300 cycles after START and shows at the port about 2,500 cycles later. With
-1,000 cycles of hold, periods of 330, 350 and 380 cycles gave the wait, and 420 and 500 did not. Seeds 1 to 6, which
-move the register clock and so the start, gave the same wait within 8 cycles.
+``+test=pending_wait`` fails unless a wait shows, and it fails on the present RTL after a correct tree (127 nodes,
+45,477 cycles from START, because the pulses then last to the end). Its stalls hold several finished leaves of core
+0 at once. While the compression unit served them round robin, leaf 48 of chunk 12 waited there for the word held by
+pair 12 of chunk 6, about 3,300 cycles after START, and the wait showed at the port about 2,500 cycles later. The
+unit now serves the older pair at a word first (Specification, Contexts and phases). With that rule no period of
+150 to 700 cycles, in steps of 10, gave a wait on either revision. A copy of the bench that prints the compression
+units' wait lookups, which is not part of the project, counted none in ``workload``, ``throughput_s2``,
+``backpressure``, ``limits``, ``deep`` and ``pending_wait`` on either revision, nor in the revision's ``leaf_wait``
+and ``issue_order``. Before the change it counted 158 in the base's ``pending_wait`` and none in those other five
+runs. A wait now needs a leaf of a younger pair to finish before the second leaf of an older pair at the same word,
+and no run has shown one.
 
-The tracking was compared with the compression unit's own wait condition, counted in each core by a copy of the bench
-that reads the cores' signals and is not part of the project. In 63 runs of the search for these settings (n = 5
-and 6, S = 2), each of the 20 waits that the bench reported was a wait that the core had before the first merger
-job. The bench misses a wait whose node leaves after the first job, which was the case for most waits in cores 1
-to 3.
+Before that change, the tracking was compared with the compression unit's own wait condition, counted in each
+core by a copy of the bench that reads the cores' signals and is not part of the project. In 63 runs of the search
+for these settings (n = 5 and 6, S = 2), each of the 20 waits that the bench reported was a wait that the core had
+before the first merger job. The bench misses a wait whose node leaves after the first job, which was the case for
+most waits in cores 1 to 3.
 
 Both checks were seen to fail. ``+ready_period=300`` and ``+ready_period=500`` give no wait before the first job, and
 the run fails with "no context waited for its pending word before the first merger job" after a correct tree. With
@@ -211,36 +218,62 @@ Formal check of the compression unit
 ------------------------------------
 
 ``make formal-compress_unit`` (``formal/``) checks the order of the pending-word lookups on ``compress_unit``
-alone, in SymbiYosys with z3. The unit's concurrent assertions are cut from a copy of its source, since the
-reader takes none, and the one that the check is about is restated beside the properties. The memory wrapper is
-replaced by a stub whose read data is free; it reaches only the digest path, which no property reads.
+alone, in SymbiYosys. The unit's concurrent assertions are cut from a copy of its source, since the reader takes
+none, and the one that the check is about is restated beside the properties. The memory wrapper is replaced by a
+stub whose read data is free; it reaches only the digest path, which no property reads.
 
 ======  ================================================================  ===========================
 Task    Property                                                          Engine
 ======  ================================================================  ===========================
 order   once a node has gone out, no other context looks up its word      abc pdr, unbounded
         before it does
-age     ``wait_on_older_pair``: a context waits only on an older pair     k-induction, depth 2
-trip    the same assertion without the helper invariants                  bounded, 16 cycles
-reach   covers of a wait, a match and a blocked store beside another      cover, 16 cycles
-        context at the same word
+age     ``wait_on_older_pair``: a context waits only on an older pair     k-induction, depth 2, Yices
+trip    the same assertion without the helper invariants                  abc bmc3, 16 cycles
+reach   covers of a wait, a match, a blocked store beside another         cover, 16 cycles
+        context at the same word, and two unsent nodes of different
+        pairs at one word
 ======  ================================================================  ===========================
 
 The inputs follow the Interface and Specification pages: reset in the first cycle, S from 1 to 6 and held, a
 job's four beats in consecutive cycles for one free slot with at most eight jobs outstanding, a free context
 taking a stored job first, one leaf a row on a context running that row, and only the core's own chunks. Node
-digests, ``node_full`` and the order in which leaves finish are free. The age and trip tasks also assume, at one
-freely chosen word, that leaf indices stay below 2^12 and that the nodes at that word go out in the age order of
-their pairs, with none of a younger pair while an older one waits. That premise is the core's and is not proved
-here.
+digests, ``node_full`` and the cycles in which leaves and compressions finish are free. The age, trip and reach
+tasks watch one freely chosen word and keep leaf indices below 2^12, so that pair tags do not wrap.
 
-On the frozen RTL the order proof and the bounded run failed: a job's word write in a node's act step sent the
-node without its store, the round robin served a younger pair of the same word, and the older node's retry waited
-on it (``wait_on_older_pair`` 14 cycles after reset, S = 1). The unit was changed so that the node waits in its
-act step for that cycle (design review, L-8), and all four tasks pass (3.5 min with two jobs). The check was
-therefore seen to fail on the unchanged unit, and it is in CI. Without the premise on younger pairs the induction
-fails at a helper invariant, but no trace was found in 10 minutes of bounded search, so the need for that premise
-is argued and not shown.
+They also take one premise from the core, the property of its leaf order on which the specification's argument
+rests (Specification, Contexts and phases). A node that finishes at the watched word, while no node of its pair is
+stored there or finishing, must not be of a pair older than one whose node the unit has already picked at that
+word. The premise is needed. Without it the bounded run fails ``wait_on_older_pair`` at step 12, because a younger
+pair's node can then be stored before the first node of an older pair finishes, and no order of service can
+prevent that. The unit's own order of service is not assumed, and the proof covers it with every pattern of
+``node_full``.
+
+The check was seen to fail on the unit before the deferral. With the same premise the bounded run fails
+``wait_on_older_pair`` at step 15, where a younger pair is picked and stored while an older pair's node at the word
+waits for room in ``node_out``. The induction, with the helpers that do not read the deferral's order register,
+fails at ``stores_in_age_order``. On the frozen RTL the order proof had failed because a job's word write in a
+node's act step sent the node without its store (design review, L-8). All four tasks pass in 6.0 min with two jobs,
+and the check is in CI.
+
+Unit bench of the compression unit
+----------------------------------
+
+``make unit-compress_unit`` runs ``tests/unit/compress_unit_tb.sv`` on ``compress_unit`` alone, with S = 2. Leaves
+(0, 30) and (0, 54) share level-0 word 3 and finish while ``node_full`` holds them, the younger on context 0, which
+the round robin reaches first. The case runs with either leaf finishing first and with ``node_full`` falling in
+each of eight consecutive cycles, which covers every phase of the service. Leaves (0, 31) and (0, 55) then finish,
+and each compression ends 40 cycles after its load. At the ports the bench checks that (0, 30) goes out first, that
+no node finds a younger pair in its word when it goes out, the digests of both pair loads, the four releases and
+the words of the parents (1, 15) and (1, 27).
+
+======================================================  ================================================
+Run                                                     Result
+======================================================  ================================================
+before the deferral                                     (0, 54) goes out first, (0, 30) waits on it and
+                                                        ``wait_on_older_pair`` stops the run
+before the deferral, assertions not stopping the run    216 passed, 32 failed (8 of the 16 cases)
+present RTL                                             240 passed, 0 failed
+======================================================  ================================================
 
 Coverage and mutants
 --------------------

@@ -49,7 +49,10 @@ module compress_unit_props (
   input logic         act_store,
   input logic         act_read,
   input logic         act_release,
-  input logic         match_start
+  input logic         match_start,
+  input logic         pick_valid,
+  input logic [1:0]   pick_ctx,
+  input logic [3:0]   ahead [4]
 );
 
   localparam logic [2:0] SELECT = 3'd1;
@@ -265,19 +268,54 @@ module compress_unit_props (
     end
   end
 
-  // premise: nodes at the word go out in the age order of their pairs, and none of a younger pair while one waits
-  logic       watched_seen;
-  logic [9:0] watched_last;
-  logic       watched_push;
+  // premise: the first node of a pair at the word finishes before a node of a younger pair there is picked
+  logic       picked_watched;
+  logic       served_seen;
+  logic [9:0] served_last;
+  logic       served_any;
+  logic [9:0] served_youngest;
 
-  assign watched_push = node_push && !serve_top && serve_word == watched;
+  assign picked_watched = serve_state == 3'd0 && pick_valid && !context_top[pick_ctx]
+    && context_word[pick_ctx] == watched;
+  assign served_any = served_seen || picked_watched;
+  assign served_youngest = picked_watched && (!served_seen || context_tag[pick_ctx] > served_last)
+    ? context_tag[pick_ctx] : served_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      watched_seen <= 1'b0;
-    end else if (watched_push) begin
-      watched_seen <= 1'b1;
-      watched_last <= serve_tag;
+      served_seen <= 1'b0;
+    end else if (picked_watched) begin
+      served_seen <= 1'b1;
+      served_last <= served_youngest;
+    end
+  end
+
+  // a node that finishes, and whether a node of its pair has finished before it
+  logic [3:0] finish_event;
+  logic [4:0] finish_word [4];
+  logic [9:0] finish_tag [4];
+  logic [3:0] finish_top;
+  logic [3:0] pair_begun;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      finish_event[c] = leaf_valid && leaf_ctx == 2'(c) || done_valid && done_ctx == 2'(c) && compressing[c];
+      if (leaf_valid && leaf_ctx == 2'(c)) begin
+        finish_word[c] = {3'd0, leaf_index[2:1]};
+        finish_tag[c] = leaf_index[12:3];
+        finish_top[c] = 1'b0;
+      end else begin
+        finish_word[c] = context_word[c];
+        finish_tag[c] = context_tag[c];
+        finish_top[c] = context_top[c];
+      end
+      pair_begun[c] = entry_valid[watched] && entry_tag[watched] == finish_tag[c];
+      for (int x = 0; x < 4; x++) begin
+        if (x != c && finishing[x] && !context_top[x] && context_word[x] == watched
+            && context_tag[x] == finish_tag[c]) begin
+          pair_begun[c] = 1'b1;
+        end
+      end
     end
   end
 
@@ -285,21 +323,29 @@ module compress_unit_props (
     if (leaf_valid) begin
       assume (leaf_index[31:12] == 20'd0);
     end
-    if (watched_push && watched_seen) begin
-      assume (serve_tag >= watched_last);
-    end
-`ifndef NO_WAIT_PREMISE
     for (int c = 0; c < 4; c++) begin
-      if (watched_push && waiting[c] && context_word[c] == watched) begin
-        assume (serve_tag <= context_tag[c]);
+      if (finish_event[c] && !finish_top[c] && finish_word[c] == watched && served_any && !pair_begun[c]) begin
+        assume (finish_tag[c] >= served_youngest);
       end
     end
-`endif
   end
 
 `ifdef REACH
   // the states that the properties are about can be reached under the premise
   logic blocked_beside;
+  logic two_pairs;
+
+  // two unsent nodes of different pairs at the word, the case that the deferral orders
+  always_comb begin
+    two_pairs = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      for (int x = 0; x < 4; x++) begin
+        two_pairs = two_pairs | (serve_state == 3'd0 && finishing[c] && finishing[x] && !sent[c] && !sent[x]
+          && !context_top[c] && !context_top[x] && context_word[c] == watched && context_word[x] == watched
+          && context_tag[c] < context_tag[x]);
+      end
+    end
+  end
 
   always_comb begin
     blocked_beside = 1'b0;
@@ -314,6 +360,7 @@ module compress_unit_props (
       reach_wait: cover (lookup && word_valid && !word_match && serve_word == watched);
       reach_match: cover (act_read && serve_word == watched);
       reach_blocked_beside: cover (blocked_beside);
+      reach_two_pairs: cover (two_pairs);
     end
   end
 `endif
@@ -354,9 +401,13 @@ module compress_unit_props (
 
   logic [3:0] context_owned;
   logic [3:0] row_owned;
-  logic [3:0] sent_waiting;
-  logic [3:0] waiter_older;
-  logic [3:0] waiter_paired;
+  logic [3:0] after_owner;
+  logic [3:0] after_served;
+  logic       serving_watched;
+  logic [3:0] order_held;
+
+  assign serving_watched = (serve_state == SELECT || serve_busy) && !context_top[serve_ctx]
+    && context_word[serve_ctx] == watched;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -364,15 +415,15 @@ module compress_unit_props (
         && !(finishing[c] && compressing[c]) && (from_job[c] || index[c][31:12] == 20'd0))
         && !(compressing[c] && sent[c]) && (!waiting[c] || finishing[c] && sent[c] && !context_top[c]);
       row_owned[c] = !row_mode[c] || busy[c];
-      sent_waiting[c] = !(finishing[c] && sent[c] && !context_top[c] && context_word[c] == watched) || waiting[c];
-      waiter_older[c] = !(waiting[c] && context_word[c] == watched) || finishing[c] && !context_top[c] && sent[c]
-        && watched_seen && context_tag[c] <= watched_last
-        && (!entry_valid[watched] || entry_tag[watched] <= context_tag[c]);
-      waiter_paired[c] = 1'b1;
+      after_owner[c] = !(finishing[c] && !context_top[c] && context_word[c] == watched && entry_valid[watched])
+        || context_tag[c] >= entry_tag[watched];
+      after_served[c] = !(serving_watched && !entry_valid[watched] && finishing[c] && !context_top[c]
+        && context_word[c] == watched) || context_tag[c] >= context_tag[serve_ctx];
+      order_held[c] = 1'b1;
       for (int x = 0; x < 4; x++) begin
-        if (waiting[c] && waiting[x] && context_word[c] == watched && context_word[x] == watched
-            && context_tag[c] != context_tag[x]) begin
-          waiter_paired[c] = 1'b0;
+        if (x != c && finishing[c] && finishing[x] && ahead[x][c] != (!context_top[c]
+            && !context_top[x] && context_word[c] == context_word[x] && context_tag[x] < context_tag[c])) begin
+          order_held[c] = 1'b0;
         end
       end
     end
@@ -382,14 +433,17 @@ module compress_unit_props (
     if (!rst && !first) begin
       context_owner: assert (&context_owned);
       row_owner: assert (&row_owned);
-      sent_waits: assert (&sent_waiting);
-      waiter_age: assert (&waiter_older);
-      waiters_paired: assert (&waiter_paired);
+      waits_after_owner: assert (&after_owner);
+      stores_in_age_order: assert (&after_served);
+      order_current: assert (&order_held);
       if (entry_valid[watched]) begin
-        owner_age: assert (watched_seen && entry_tag[watched] <= watched_last);
+        owner_served: assert (served_seen && entry_tag[watched] <= served_last && !entry_tag[watched][9]);
       end
-      if (watched_seen) begin
-        last_below_wrap: assert (!watched_last[9]);
+      if (serving_watched) begin
+        serving_served: assert (served_seen && context_tag[serve_ctx] <= served_last);
+      end
+      if (served_seen) begin
+        served_below_wrap: assert (!served_last[9]);
       end
     end
   end

@@ -118,10 +118,12 @@ module compress_unit (
   logic [1:0]   pick_ctx;
   logic         pick_valid;
   logic [1:0]   candidate;
-  logic [4:0]   context_word [4];
-  logic [9:0]   context_tag [4];
-  logic [3:0]   context_top;
+  logic [4:0]   next_word [4];
+  logic [9:0]   next_tag [4];
+  logic [3:0]   next_top;
   logic [9:0]   tag_difference;
+  logic [3:0]   order [4];
+  logic [3:0]   ahead [4];
   logic [3:0]   deferred;
   logic         act;
   logic         act_room;
@@ -241,30 +243,56 @@ module compress_unit (
 
   assign job_credit = job_start;
 
-  // word, pair tag and top flag of each context's node
+  // word, pair tag and top flag of each context's node in the next cycle; a leaf is below S
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      context_word[c] = {level[c][2:0], index[c][2:1]};
-      context_tag[c] = index[c][12:3];
-      context_top[c] = from_job[c] || level[c] == {3'd0, chunk_log};
+      if (leaf_select[c]) begin
+        next_word[c] = {3'd0, leaf_index[2:1]};
+        next_tag[c] = leaf_index[12:3];
+        next_top[c] = 1'b0;
+      end else begin
+        next_word[c] = {level[c][2:0], index[c][2:1]};
+        next_tag[c] = index[c][12:3];
+        next_top[c] = from_job[c] || level[c] == {3'd0, chunk_log};
+      end
+    end
+  end
+
+  // order[d][c]: the node of context d is of an older pair at the word of context c
+  always_comb begin
+    order = '{default: 4'd0};
+    tag_difference = 10'd0;
+    for (int c = 0; c < 3; c++) begin
+      for (int d = c + 1; d < 4; d++) begin
+        tag_difference = next_tag[c] - next_tag[d];
+        if (!next_top[c] && !next_top[d] && next_word[c] == next_word[d] && tag_difference != 10'd0) begin
+          order[c][d] = tag_difference[9];
+          order[d][c] = !tag_difference[9];
+        end
+      end
+    end
+  end
+
+  // The order is registered to keep the tag comparison off the service path. It lags a node that a
+  // match or a job loads by a cycle, while that context compresses and is not finishing.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      for (int d = 0; d < 4; d++) begin
+        if (d != c) begin
+          ahead[d][c] <= order[d][c];
+        end
+      end
     end
   end
 
   // A finishing node is deferred while a node of an older pair at its word is finishing, so that a
   // word is offered to its pairs in age order whatever the order in which they finished or stalled.
   always_comb begin
-    deferred = 4'd0;
-    tag_difference = 10'd0;
-    for (int c = 0; c < 3; c++) begin
-      for (int d = c + 1; d < 4; d++) begin
-        tag_difference = context_tag[c] - context_tag[d];
-        if (finishing[c] && finishing[d] && !context_top[c] && !context_top[d]
-            && context_word[c] == context_word[d] && tag_difference != 10'd0) begin
-          if (tag_difference[9]) begin
-            deferred[d] = 1'b1;
-          end else begin
-            deferred[c] = 1'b1;
-          end
+    for (int c = 0; c < 4; c++) begin
+      deferred[c] = 1'b0;
+      for (int d = 0; d < 4; d++) begin
+        if (d != c) begin
+          deferred[c] = deferred[c] | (finishing[d] & ahead[d][c]);
         end
       end
     end

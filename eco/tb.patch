@@ -9,7 +9,7 @@
    int tree_id;
    int tree_n;
    int tree_s;
-@@ -319,6 +321,8 @@
+@@ -317,6 +319,8 @@
    function automatic void build_expected();
      expected = new[2 * tree_leaves];
      seen = new[2 * tree_leaves];
@@ -18,7 +18,7 @@
      for (int r = 0; r < tree_leaves; r++)
        expected[r] = leaf_digest(tree_id, r, tree_length);
      for (int level = 1; level <= tree_n; level++)
-@@ -549,6 +553,8 @@
+@@ -547,6 +551,8 @@
        beats_taken = beats_taken + 1;
        drive_beat = drive_beat + 1;
        if (drive_beat == beats) begin
@@ -27,7 +27,7 @@
          drive_beat = 0;
          drive_row = drive_row + 1;
          rows_taken = rows_taken + 1;
-@@ -571,6 +577,7 @@
+@@ -569,6 +575,7 @@
            fail($sformatf("node (%0d, %0d) sent twice", level, index));
          end else begin
            seen[id] = 1'b1;
@@ -35,8 +35,8 @@
            nodes_received = nodes_received + 1;
            perm_weight = perm_weight + ((level == 0) ? tree_length / 4 : 1);
            track_pending_word(level, index);
-@@ -1405,6 +1412,71 @@
-       fail("no context waited for its pending word before the first merger job; the run misses its aim");
+@@ -1406,6 +1413,71 @@
+       fail("no context waited for its pending word; the run misses its aim");
    endtask
  
 +  // S = 1 with rows of 8 elements sends merger jobs to every core while its leaves hash, so that two compressions
@@ -107,7 +107,7 @@
    // main
  
    initial begin
-@@ -1511,6 +1583,8 @@
+@@ -1513,6 +1585,8 @@
        "limits": run_limits();
        "deep": run_deep();
        "pending_wait": run_pending_wait();

@@ -168,13 +168,13 @@ module corowa_mtb_tb;
   logic [31:0] node_index_seen;
   int core_reset_edges;
   int pulse_period;
+  int pulse_width;
   longint pulse_from_cycle;
 
-  // pending words of each core as its node order implies, until the first merger job
+  // pending words of each core as its node order implies
   bit word_held [6][32];
   int word_pair [6][32];
   bit word_tracked [6];
-  int jobs_formed;
   int word_waits;
 
   // register port snapshots, taken at the request and at the acknowledge
@@ -193,19 +193,17 @@ module corowa_mtb_tb;
   real reg_free_ns;
 
   // A node below level S finds its pending word free, holding its sibling, or holding another pair, and then its
-  // context waits. A core serves its finishing contexts one at a time and sends each node out before the lookup,
-  // so the order of a core's nodes at the port gives every outcome. A job's word write from the spine can push a
-  // lookup to a later cycle, so the tracking stops at the first merger job, and in a core at its first wait.
+  // context waits. A core serves its finishing contexts one at a time and sends each node out with its lookup, so
+  // the order of a core's nodes at the port gives every outcome. A job's word write from the spine holds the node
+  // and its lookup back together for a cycle, which changes neither. The retry after a wait does not show at the
+  // port, so the tracking of a core ends at its first wait.
   function automatic void track_pending_word(int level, int index);
     int core;
     int word;
-    if (level >= tree_s) begin
-      if (level < tree_n && seen[node_offset(level) + (index ^ 1)])
-        jobs_formed = jobs_formed + 1;
+    if (level >= tree_s)
       return;
-    end
     core = (index >> (tree_s - level)) % 6;
-    if (jobs_formed > 0 || !word_tracked[core])
+    if (!word_tracked[core])
       return;
     word = 4 * (level % 8) + (index >> 1) % 4;
     if (!word_held[core][word]) begin
@@ -639,7 +637,7 @@ module corowa_mtb_tb;
     if ($realtime + core_low_ns > override_from_ns && $realtime + core_low_ns < override_to_ns) begin
       node_ready = override_value;
     end else if (pulse_period > 0 && word_waits == 0) begin
-      node_ready = core_cycle >= pulse_from_cycle && (core_cycle - pulse_from_cycle) % pulse_period == 0;
+      node_ready = core_cycle >= pulse_from_cycle && (core_cycle - pulse_from_cycle) % pulse_period < pulse_width;
     end else begin
       if (ready_run == 0) begin
         ready_state = next_node(100) < ready_percent;
@@ -810,7 +808,6 @@ module corowa_mtb_tb;
       word_held[core] = '{default: 1'b0};
       word_tracked[core] = 1'b1;
     end
-    jobs_formed = 0;
     word_waits = 0;
     root_seen = 1'b0;
     figure_first_cycle = -1;
@@ -1387,22 +1384,26 @@ module corowa_mtb_tb;
     finish_tree("deep tree");
   endtask
 
-  // n = 6, S = 2, L = 4 deals chunks 0, 6 and 12 to core 0, and their level-0 pairs share pending words.
-  // node_ready stays low for 1,000 cycles after START and then rises for one cycle in 350, so that core 0 pushes a
-  // node only now and then and a leaf of chunk 12 is served while a pair of chunk 6 is still half stored. Periods
-  // of 330 to 380 give the wait. The pulses end at the first wait that the port order shows.
+  // n = 7, S = 3, L = 4 gives each core two or three chunks, whose level-1 pairs share two words. node_ready
+  // stays low for 1,000 cycles after START and is then high for 6 cycles in every 175, so that the cores push
+  // their nodes in bursts and a pair of a core's second chunk comes to its word while the first chunk's pair still
+  // holds it. Only periods close to 175 give the wait. The pulses end at the first wait that the port order shows.
   task automatic run_pending_wait();
     int period;
+    int width;
     if (!$value$plusargs("ready_period=%d", period))
-      period = 350;
+      period = 175;
+    if (!$value$plusargs("ready_width=%d", width))
+      width = 6;
     load_constants(0, CONSTANT_COUNT - 1);
     pulse_period = period;
+    pulse_width = width;
     pulse_from_cycle = cycle_limit;
-    begin_tree(1, 6, 2, 4);
+    begin_tree(1, 7, 3, 4);
     pulse_from_cycle = core_cycle + 1000;
     finish_tree("pending-word wait");
     if (word_waits == 0)
-      fail("no context waited for its pending word before the first merger job; the run misses its aim");
+      fail("no context waited for its pending word; the run misses its aim");
   endtask
 
   // main
@@ -1455,6 +1456,7 @@ module corowa_mtb_tb;
     override_to_ns = -1.0;
     override_value = 1'b1;
     pulse_period = 0;
+    pulse_width = 1;
     pulse_from_cycle = 0;
     row_ready_seen = 1'b0;
     node_valid_seen = 1'b0;

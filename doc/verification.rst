@@ -112,10 +112,10 @@ Plusargs                        Content                                         
 ``+test=deep``                  n = 8, S = 1, L = 4, the deepest tree at S = 1 within the    25,000
                                 time; node (7, 0) must leave while rows are still taken,
                                 so merger jobs at levels up to 7 meet chunks in progress
-``+test=pending_wait``          n = 6, S = 2, L = 4, with ``node_ready`` low for 1,000       14,000
-                                cycles after START, then high one cycle in 350 until the
-                                first pending-word wait shows, then high. Fails when no
-                                wait shows (see Pending words)
+``+test=pending_wait``          n = 7, S = 3, L = 4, with ``node_ready`` low for 1,000       27,000
+                                cycles after START, then high 6 cycles in every 175 until
+                                the first pending-word wait shows, then high. Fails when
+                                no wait shows (see Pending words)
 ==============================  ===========================================================  ===========
 
 The minimum reset length is the larger of 16 ``clk_core`` and 4 ``clk_reg`` periods (16 ns in func), as the
@@ -182,10 +182,10 @@ Pending words
 
 A node below level S is looked up in its core's pending memory, at the word of its level and pair (Specification,
 Contexts and phases). The word is free, holds the node's sibling, or holds another pair, and in the last case the
-context waits and tries again. The bench follows the 32 in-chunk words of every core from the nodes that it takes.
-A node (l, i) with l < S comes from chunk i >> (S - l), so from core (i >> (S - l)) mod 6. A core serves its
-finishing contexts one at a time and sends each node out before the lookup, and its nodes keep their order to the
-port, so the order in which the bench takes a core's nodes is the order of that core's lookups:
+context waits and tries again. The bench follows the 32 in-chunk words of every core from the nodes that it takes. A
+node (l, i) with l < S comes from chunk i >> (S - l), so from core (i >> (S - l)) mod 6. A core serves its finishing
+contexts one at a time and sends each node out in the cycle in which it acts on its word, and its nodes keep their
+order to the port, so the order in which the bench takes a core's nodes is the order of that core's lookups:
 
 ================================  ================================
 Word at the lookup                Outcome
@@ -195,29 +195,44 @@ holds the sibling                 matched, the word is free
 holds another pair                the context waits
 ================================  ================================
 
-A job's word write from the spine takes the memory ahead of a lookup, which then waits a cycle. The bench therefore
-stops following the words at the tree's first merger job, which forms when the second node of a pair at a level
-S <= l < n is taken. It also stops following a core at the core's first wait, because the retry that ends the wait
-does not show at the port. At every wait that it sees, the pair in the word must be older than the waiting node's
-pair, or the run fails.
+A merger job's words are written from the spine to the job slots (words 32 to 47), which no lookup reads, and the
+in-chunk words change only at a store or a match. A job's word write takes the memory for a cycle, and a node whose
+lookup falls in that cycle is held back together with its lookup, unsent, and then acts on the word it read. Neither
+the in-chunk words nor the order of a core's lookups change, so the bench follows the words through the whole tree,
+merger jobs included, and the held cycle is not a wait. The bench stops following a core at the core's first wait,
+because the retry that ends the wait does not show at the port. At every wait that it sees, the pair in the word
+must be older than the waiting node's pair, or the run fails.
 
-``+test=pending_wait`` fails unless a wait shows. In core 0, leaf 48 of chunk 12 waits for the word held by pair 12
-of chunk 6. The wait begins about 3,300 cycles after START and shows at the port about 2,500 cycles later. With
-1,000 cycles of hold, periods of 330, 350 and 380 cycles gave the wait, and 420 and 500 did not. Seeds 1 to 6, which
-move the register clock and so the start, gave the same wait within 8 cycles.
+Within a core the leaves start in row order, issue oldest first and do equal work, and finishing nodes at one word
+are served oldest pair first, so level-0 nodes do not wait. In the runs below every wait fell at level 1 with S = 3,
+between a core's first and second chunk, whose level-1 pairs share two words. ``+test=pending_wait`` runs n = 7,
+S = 3, L = 4. ``node_ready`` is low for 1,000 cycles after START and then high for 6 cycles in every 175
+(``+ready_width`` and ``+ready_period``) until the first wait shows. The two revisions wait in different cores:
 
-The tracking was compared with the compression unit's own wait condition, counted in each core by a copy of the bench
-that reads the cores' signals and is not part of the project. In 63 runs of the search for these settings (n = 5
-and 6, S = 2), each of the 20 waits that the bench reported was a wait that the core had before the first merger
-job. The bench misses a wait whose node leaves after the first job, which was the case for most waits in cores 1
-to 3.
+==========  ====================================  ====================  ===========================
+Revision    Wait                                  Shows at the port     Tree, cycles from START
+==========  ====================================  ====================  ===========================
+base        node (1, 42) in core 4, word 5,       25,738.1 ns           25,137
+            held by pair 9
+revised     node (1, 38) in core 3, word 7,       21,601.3 ns           24,238
+            held by pair 7
+==========  ====================================  ====================  ===========================
 
-Both checks were seen to fail. ``+ready_period=300`` and ``+ready_period=500`` give no wait before the first job, and
-the run fails with "no context waited for its pending word before the first merger job" after a correct tree. With
-the age comparison inverted in a copy of the bench, the run fails at the wait of node (0, 48). The four-state
-simulator gives the same wait at 9,772.5 ns and the same failure with the comparison inverted, with the bench of
-commit 3794d7d. With the slower clock during the constant load (commit 10ba0e2) the wait shows at 12,520.4 ns in
-Verilator, 12,033 cycles from START as before; the four-state simulator was not run on that bench.
+On the base the wait begins at 24,161.5 ns, about 18,580 cycles after START. The wait is narrow in the period. On a
+grid of periods from 150 to 260 cycles in steps of 5 and widths of 2, 3, 5, 6, 7, 9, 11 and 14 cycles (184 points),
+both revisions waited only at the periods 155 (widths 2 and 3), 175 and 220 (widths 5 to 7 each), the base alone at
+14 more points and the revised alone at 6. At a width of 6, the periods 170 and 180 give no wait on either. Seeds 3
+to 6, which move the resets, the register clock's phase and so the start, gave the same wait as seed 1 within 5
+cycles on both revisions, and seed 2 gave none. The sign-off runs seed 1.
+
+The tracking was compared with the compression unit's own wait condition, counted in each core by a copy of the
+base's bench that reads the cores' signals and is not part of the project. In 53 runs (n = 6 to 8, S = 2 to 4,
+periods of 150 to 350 cycles, widths of 1 to 10, holds of 0 and 1,000 cycles, seeds 1 to 6), the bench reported 21
+waits, each of them the first wait that its core had, and no core had a wait that the bench missed.
+
+Both checks were seen to fail. ``+ready_period=180`` gives no wait, and the run fails with "no context waited for
+its pending word; the run misses its aim" after a correct tree. With the age comparison inverted in a copy of the
+bench, the run fails at the wait of node (1, 42).
 
 Formal check of the compression unit
 ------------------------------------

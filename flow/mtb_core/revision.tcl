@@ -362,6 +362,9 @@ for {set round 1} {$round <= $repair_rounds && ([sta::worst_slack -max] < $grout
       $inst setDoNotTouch 1
     }
   }
+  foreach inst [$block getInsts] {
+    set location([$inst getName]) [$inst getLocation]
+  }
   global_route -start_incremental
   repair_setup_in_place $groute_setup_margin
   repair_missed_hold $hold_margin
@@ -374,6 +377,16 @@ for {set round 1} {$round <= $repair_rounds && ([sta::worst_slack -max] < $grout
     }
     if {[dict exists $new_names $name] || [[$inst getMaster] getName] ne $original($name)} {
       dict set changed $name $inst
+    }
+  }
+
+  # The repair's own legalization can push an unchanged neighbour of a resized cell aside, flops
+  # included. Each goes back to its place, and the rows are legalized around it below.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $changed $name] && [info exists location($name)] && [$inst getLocation] ne $location($name)} {
+      $inst setLocation {*}$location($name)
+      puts "put back: $name"
     }
   }
   set held [hold_others $changed]

@@ -168,7 +168,7 @@ power.
 The sign-off's bench runs them on trees of 256 leaves (n = 8), which keeps its ten runs within 40 s. ``make
 throughput-large`` builds the same bench and runs both on trees of 1,024 leaves (``+leaves_log=10``), the size
 at which the Interface page states the figure, and ``make throughput-large-eco`` does the same on the revision.
-Each fails unless every run ends in BENCH PASS with a figure. On the RTL of commit 82da148 they read:
+Each fails unless every run ends in BENCH PASS with a figure. On the RTL of commit 829e445 they read:
 
 ==============  ===================  =======================
 Revision        ``+test=workload``   ``+test=throughput_s2``

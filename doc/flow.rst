@@ -669,7 +669,9 @@ and the new flops enter one chain just ahead of the issue select register neares
 chain's length, which the scan test reads. Every net whose pins changed loses its wires and is routed again
 incrementally. Setup and hold are then repaired on extracted wires in up to three rounds, by new cells and by
 resizing existing logic in place, with storage, memories and the clock tree held and no cell moved by the
-repair (``tools/revision_hooks.tcl``).
+repair (``tools/revision_hooks.tcl``). The repair can still push an unchanged neighbour of a resized cell aside by
+a site, so every cell that a round neither added nor resized goes back to its place before the rows are legalized
+with the unchanged cells locked.
 
 ``scripts/check_eco.py`` compares the revised final DEF with the base's, fill and taps left out. It fails over
 300 cells added or resized, on any flop moved, on a new cell that drives a clock net and on a new flop whose

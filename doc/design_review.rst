@@ -67,7 +67,7 @@ R2-1   serious   The plan did not say which unit gets a      A digest whose sibl
                  needed a context: the core hung.            one a cycle, so siblings cannot miss each
                                                              other.
 R2-2   moderate  In the revised rule, with two waiting       Compressions are blocked until every        ``test=leaf_wait`` of the revision's bench;
-                 leaves, compressions resumed once the       aging flop is clear, and the timer          ``make leaf-wait`` (56 cycles, and 117
+                 leaves, compressions resumed once the       aging flop is clear, and the timer          ``make leaf-wait`` (57 cycles, and 117
                  first aged leaf issued, and the second      restarts when the flops are set.            with the weaker rule); the model's wait
                  leaf waited about 108 cycles.                                                           bound
 =====  ========  ==========================================  ==========================================  ===========================================

@@ -17,12 +17,13 @@ gds = "build/mtb_core-eco/final/mtb_core.gds"
 start = "build/mtb_core/final/mtb_core.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["*u_issue*compression_q*", "*u_issue*aged_q*", "*u_issue*timer_q*", "*start_compress_q*",
-  "u_engine.u_issue._568_", "u_engine.u_issue._570_", "u_engine.u_issue._571_", "u_engine.u_issue._575_",
-  "u_engine.u_issue._576_", "u_engine.u_issue._577_", "u_engine.u_issue._578_", "u_engine.u_issue._579_",
-  "u_engine.u_issue._590_", "u_engine.u_issue._591_", "u_engine.u_issue._592_", "u_engine.u_issue._593_",
-  "u_engine.u_issue._594_", "u_engine.u_issue._595_", "u_engine.u_issue._596_", "u_engine.u_issue._597_",
-  "u_engine.u_issue._598_", "remap17775", "u_engine.u_issue._588_"]
-reason = "new flops on existing clock leaves, gates of the old grant cones that nothing reads any more, and two cells that legalization moved by one site each, one of them resized"
+  "u_engine.u_issue._569_", "u_engine.u_issue._570_", "u_engine.u_issue._573_", "u_engine.u_issue._576_",
+  "u_engine.u_issue._577_", "u_engine.u_issue._578_", "u_engine.u_issue._582_", "u_engine.u_issue._583_",
+  "u_engine.u_issue._584_", "u_engine.u_issue._588_", "u_engine.u_issue._589_", "u_engine.u_issue._590_",
+  "u_engine.u_issue._591_", "u_engine.u_issue._592_", "u_engine.u_issue._593_", "u_engine.u_issue._594_",
+  "u_engine.u_issue._595_", "u_engine.u_issue._598_", "rebuffer2973", "u_engine._3302_", "u_engine._3322_",
+  "u_engine._3351_"]
+reason = "new flops on existing clock leaves, the 18 gates of the old grant cones that nothing reads any more, and four cells that the repair resized and legalization then moved by up to one row"
 
 # revision targets: the workload's rate at L = 8 as on the base. The longest leaf wait (at most 64
 # cycles) is held by the issue select's assertion in every run and measured by make leaf-wait.

@@ -61,6 +61,13 @@ mtb_core, sixth whole sign-off            ``mtb_core-signoff-6.rst``           s
 corowa_mtb, fourth whole sign-off         ``corowa_mtb-signoff-4.rst``         sign-off        -2.0      -2.6      +8.4     -             0    9,860
 corowa_mtb, grid astride, port ECO        ``corowa_mtb-grid-ports.rst``        final           +3.3      0         +6.2     0             0    9,566
 corowa_mtb, fifth whole sign-off          ``corowa_mtb-signoff-5.rst``         sign-off        +22.1     -         +6.2     -             0    9,570
+mtb_core, pairs served oldest first       ``mtb_core-signoff-7.rst``           final           +31.0     0         +6.8     0             0    -
+mtb_core, seventh whole sign-off          ``mtb_core-signoff-7.rst``           sign-off        +36.8     -         +6.7     -             0    12,988
+mtb_core, registered pair order           ``mtb_core-signoff-7.rst``           final           +18.7     0         +6.5     0             0    -
+mtb_core, eighth whole sign-off           ``mtb_core-signoff-7.rst``           sign-off        +26.0     -         +6.3     -             0    12,763
+mtb_core, revision ECO, flop put back     ``mtb_core-signoff-7.rst``           final           +16.4     0         +6.5     -             0    -
+corowa_mtb, synchronized reset flags      ``corowa_mtb-signoff-6.rst``         final           +23.2     0         +6.2     0             0    -
+corowa_mtb, sixth whole sign-off          ``corowa_mtb-signoff-6.rst``         sign-off        +28.0     -         +5.9     -             0    9,648
 ========================================  ===================================  ==============  ========  ========  =======  ============  ===  ==========
 
 A dash is a figure that the run did not reach or that was not kept.

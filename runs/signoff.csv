@@ -1,28 +1,28 @@
 name,figure,value
 corowa_mtb,bench_cycles_per_permutation,35.55
-corowa_mtb,cell_area_um2,9569.86
+corowa_mtb,cell_area_um2,9647.94
 corowa_mtb,core_area_um2,222217
 corowa_mtb,die_area_um2,223710
 corowa_mtb,excepted_endpoints,1544
 corowa_mtb,exceptions,9
-corowa_mtb,hold_slack_ns,0.006157
+corowa_mtb,hold_slack_ns,0.005894
 corowa_mtb,max_delays_ns,0.9
 corowa_mtb,period_ns,0.909
-corowa_mtb,power_mw,442.458
-corowa_mtb,setup_slack_ns,0.022083
-corowa_mtb,synth_cells,43295
-corowa_mtb,timed_endpoints,53236
-corowa_mtb,wire_length_um,1.07159e+06
+corowa_mtb,power_mw,441.576
+corowa_mtb,setup_slack_ns,0.027996
+corowa_mtb,synth_cells,43311
+corowa_mtb,timed_endpoints,53244
+corowa_mtb,wire_length_um,1.07686e+06
 mtb_core,bench_cycles_per_permutation,35.55
-mtb_core,cell_area_um2,12801.9
+mtb_core,cell_area_um2,12763.2
 mtb_core,core_area_um2,23216.6
 mtb_core,die_area_um2,23479.5
 mtb_core,excepted_endpoints,0
 mtb_core,exceptions,2
-mtb_core,hold_slack_ns,0.007735
+mtb_core,hold_slack_ns,0.006335
 mtb_core,period_ns,0.909
-mtb_core,power_mw,69.3961
-mtb_core,setup_slack_ns,0.032206
-mtb_core,synth_cells,79920
-mtb_core,timed_endpoints,46708
-mtb_core,wire_length_um,636880
+mtb_core,power_mw,69.3028
+mtb_core,setup_slack_ns,0.026028
+mtb_core,synth_cells,82475
+mtb_core,timed_endpoints,46756
+mtb_core,wire_length_um,640495

@@ -125,8 +125,7 @@ Partition floorplan
 The height is fixed at 444 rows (119.88 um) and the width at 195.858 um, the outline of RTL freeze that the
 specification's die area holds. At freeze the width came from the synthesized cell area, after the scan swap, at
 62% utilization of the rows that the memories and their halos leave. A later netlist keeps the width, and the
-floorplan prints the utilization that its cells give in it (62.0% for the netlist of commit 3307db8, which at 62%
-would have taken one more site):
+floorplan prints the utilization that its cells give in it (63.2% for the netlist of commit 829e445):
 
 ============================================  ============================================
 Item                                          Value
@@ -219,8 +218,8 @@ that none lies in the band just below the partitions' top edge, where the west e
 wider straps there overflowed that corner (``runs/corowa_mtb-grid-m6.rst``). Signals route on M2 to M7, clock trunks on M6 and M7.
 
 The outline is 1,315.170 x 170.100 um, about 7.7:1, against a planned 6:1 (about 950 x 160 um). The height is
-close to the plan's, and the width is not, because the partition holds more cells than the 52,000 of the plan: 80,099
-synthesized (1.54 times) and 89,812 routed, with 12,734 um2 of cell area against the planned 7,500 um2 (see
+close to the plan's, and the width is not, because the partition holds more cells than the 52,000 of the plan: 82,221
+synthesized (1.58 times) and 91,160 routed, with 12,763 um2 of cell area against the planned 7,500 um2 (see
 Results). At the fixed height of 119.88 um and 62% utilization of the rows that the memories leave, that makes the
 partition 195.858 um wide instead of about 135 um, and the block 80 + 6 x (195.858 + 10) um long, rounded up to a
 whole site, instead of about 950 um.
@@ -254,16 +253,16 @@ corowa_mtb  8       clk_core on chains 0 to 6 (0 to 3 through the partitions), c
 Clock trees
 -----------
 
-Both trees are built of SLVT buffers (BUFx24 at the root, BUFx8 to BUFx24 below), with clock wires estimated
-on M5, whose resistance is 19 ohm/um against the platform's 51. SLVT buffers and the clock pin in the middle of
-the north edge cut the partition's insertion from 285 to 160 ps at SS. Port budgets are taken against the mean arrival at the registers, and the derates of the
-whole insertion reach the port paths without reconvergence credit, so a short tree saves hold buffers at the
-ports and, at the top, makes the input windows possible at all. The tree builder bounds the skew at 15 ps in
-the partition and at 30 ps at the top. With 30 ps in the partition it spent the bound on timing and clocked the
-node outputs' registers up to 35 ps after the input registers, so that no tap at the top could lie within 30 ps
-of both sides (``runs/corowa_mtb-exit-taps.rst``).
-After the tree the SDC is read again with ``::clock_tree_built`` set, so that the port budgets
-follow the tree.
+Both trees are built of SLVT buffers (BUFx24 at the root, BUFx8 to BUFx24 below), with clock wires estimated on
+M5, whose resistance is 19 ohm/um against the platform's 51. SLVT buffers and the clock pin in the middle of the
+north edge keep the partition's insertion at 176 ps at SS on the layout of commit 829e445, where a tree without
+them took 285 ps on an earlier layout. Port budgets are taken against the mean arrival at the registers, and the
+derates of the whole insertion reach the port paths without reconvergence credit, so a short tree saves hold
+buffers at the ports and, at the top, makes the input windows possible at all. The tree builder bounds the skew at
+15 ps in the partition and at 30 ps at the top. With 30 ps in the partition it spent the bound on timing and
+clocked the node outputs' registers up to 35 ps after the input registers, so that no tap at the top could lie
+within 30 ps of both sides (``runs/corowa_mtb-exit-taps.rst``). After the tree the SDC is read again with
+``::clock_tree_built`` set, so that the port budgets follow the tree.
 
 In the partition the four memories take their clock from an early branch (design review DR-10). Their timing
 view asks 50 ps of hold at every corner, more than a scan flop's clock to output at FF, so the tree is built
@@ -277,8 +276,9 @@ setup into the memories then failed by 50 ps at SS. The net of the clock port is
 hung there slowed the root and the whole tree. The branch cells are marked dont_touch, and the partition's views
 leave the branch out, so that their shortest clock path is that of a register.
 
-With the tree at 160 ps the memories lead by 36 to 40 ps at FF and 54 to 59 ps at SS: the tile memories lie
-150 um from the nearest early net, and no branch reaches them 50 ps ahead of a tree this short at FF. No memory
+With the tree at 176 ps at SS and 118 ps at FF (layout of commit 829e445) the memories lead by 38 to 40 ps at FF
+and 55 to 57 ps at SS: the tile memories lie 150 um from the nearest early net, and no branch reaches them 50 ps
+ahead of a tree this short at FF. No memory
 input misses hold at FF before hold repair, with this lead or with the 7 to 50 ps of earlier runs.
 
 At the top, the partitions' timing views carry their inner insertion (``max_clock_tree_path``), and the tree
@@ -498,38 +498,33 @@ failing endpoints over all paths, and the worst slack and failing endpoints of e
 (``boundary_hold_wns``, ``boundary_hold_violations``). ``unannotated_nets`` counts the nets that drive a load
 and miss some or all of their parasitics, ``unmatched_constraints`` the SDC's names that match nothing.
 
-Results of ``make check-flat`` on the final layouts of commit 0466897's flow, worst slack in ps, beside the
-level's own check (the top with the partition's view, and the partition alone):
+Results of ``make check-flat`` on the final layouts of commit 829e445, worst slack in ps, beside the level's own
+check (the top with the partition's view, and the partition alone, from ``scripts/check_flow.py``):
 
 =========================  ===========  ===========  ===========  ===========
 Figure                     func SS      func FF      shift SS     shift FF
 =========================  ===========  ===========  ===========  ===========
-setup, all paths           -29.00       +188.25      +218.14      +552.66
-setup, ports               -29.00       +188.25      +912.22      +907.53
-setup, boundary            -7.17        +266.97      +5,562.52    +5,721.97
-setup, partition           +28.10       +327.09      +9,119.10    +9,418.09
-setup, top                 +38.32       +397.49      +218.14      +552.66
-setup TNS, failing ends    -153.95, 8   0            0            0
-hold, all paths            +20.04       +6.04        +20.04       +6.04
-hold, boundary             +92.70       +36.34       +92.70       +36.34
-hold, partition            +20.04       +6.31        +20.04       +6.31
-top with the view, setup   +0.03        +216.59      +218.14      +552.66
-top with the view, hold    +24.40       +6.04        +24.40       +6.04
-partition alone, hold      +20.04       +6.31        +20.04       +6.31
+setup, all paths           +18.75       +191.55      +242.66      +582.24
+setup, ports               +30.58       +191.55      +889.55      +893.85
+setup, boundary            +58.49       +445.10      +5,335.20    +5,649.86
+setup, partition           +18.75       +299.13      +9,109.75    +9,390.13
+setup, top                 +23.18       +411.47      +242.66      +582.24
+setup TNS                  0            0            0            0
+hold, all paths            +18.67       +6.18        +18.67       +6.18
+hold, ports                +23.91       +6.18        +23.91       +6.18
+hold, boundary             +69.13       +21.63       +69.13       +21.63
+hold, partition            +18.67       +6.52        +18.67       +6.52
+top with the view, setup   +23.18       +191.66      +242.66      +582.24
+top with the view, hold    +23.84       +6.15        +23.84       +6.15
+partition alone, setup     +18.73       +288.25      +5,680.00    +5,835.52
+partition alone, hold      +18.67       +6.52        +18.67       +6.52
 =========================  ===========  ===========  ===========  ===========
 
 Hold inside a partition reads the same flat as alone, to the hundredth of a ps, at both corners; the 4 to
-6 ps that the hold margin was set for did not appear on these layouts.
-
-Two setup misses at SS in the functional mode are seen flat only. The scan connection from ``u_core1``'s
-``scan_out[3]`` to ``u_core2``'s ``scan_in[3]``, timed at 909 ps since the scan input of a flop is timed in
-the functional mode too, meets by 0.03 ps with the partition's view and misses by 7.17 ps flat (endpoint
-``u_core2/u_compress_unit.entry_tag[31][1]``, input SI). Seven ``node_data`` outputs miss by up to 29.00 ps
-flat, with the same arrival as at the top alone (999.46 ps at ``node_data[181]``): the port budgets were then
-taken against the register nearest the mean arrival of all registers, and flat that register lay inside a
-partition, with less clock path in common with the output registers. The same outputs read -22.82 ps at the
-top alone when the SDC is read before the SPEF, so their slack rests on which register is taken as the
-reference. Flat timing now takes the top's own reference register (see above).
+6 ps that the hold margin was set for did not appear on these layouts. The worst setup path flat lies inside
+``u_core2``'s lanes (``u_engine.u_issue.select_a[3]`` to ``g_lane[1].u_lane.group_sum_q[3][58]``), and the
+worst hold path flat is the port ``reg_wdata`` into the register port at FF. Every class meets in both modes
+at both corners, and ``unannotated_nets`` and ``unmatched_constraints`` are 0.
 
 Four nets read without parasitics on their top part: ``u_core5``'s ``scan_out[0]`` to ``scan_out[3]`` to their
 buffers at the top. The top's SPEF names them ``scan_out[0]`` to ``scan_out[3]``, which in its netlist are the
@@ -555,41 +550,41 @@ top alone the partition's side is its clock pin's arrival plus the view's shorte
 paths, which span the whole partition, so that figure is only a bound. The memories' lead is the mean of their
 partition's registers less the arrival at their clock pin.
 
-On the final layouts of the partition of commit c235917 and the top of commit fc9a261 (``make check-flat`` in
-the main build):
+On the final layouts of commit 829e445 (``make check-flat`` in the main build):
 
 ====================  ===========================  =====================  ===========================
 Clock insertion (ps)  mtb_core SS / FF             corowa_mtb SS / FF     flat SS / FF
 ====================  ===========================  =====================  ===========================
-clk_core registers    11,283                       12,540                 80,238
-clk_core min          195.5 / 130.6                582.5 / 413.2          582.5 / 413.2
-clk_core max          205.6 / 139.0                625.4 / 459.9          625.4 / 459.9
-clk_core mean         200.4 / 134.9                612.3 / 447.8          599.1 / 438.0
-clk_core skew         10.2 / 8.4                   42.9 / 46.7            42.9 / 46.7
-clk_reg mean, skew    (none)                       92.2, 2.2 / 58.1, 1.5  92.2, 2.2 / 58.1, 1.5
-memory lead           82.6 to 87.9 / 56.5 to 61.5                         82.5 to 87.9 / 56.5 to 61.5
+clk_core registers    11,295                       12,542                 80,312
+clk_core min          171.6 / 114.0                582.5 / 416.6          574.6 / 416.5
+clk_core max          183.5 / 123.7                604.1 / 441.6          610.3 / 441.7
+clk_core mean         176.1 / 118.4                592.7 / 427.9          590.1 / 427.3
+clk_core skew         11.9 / 9.7                   21.6 / 25.0            35.7 / 25.2
+clk_reg mean, skew    (none)                       88.0, 2.0 / 56.1, 2.7  88.0, 2.0 / 56.1, 2.7
+memory lead           55.4 to 57.1 / 38.3 to 39.6                         55.3 to 57.1 / 38.3 to 39.6
 ====================  ===========================  =====================  ===========================
 
-The memories lead by the same amount flat as alone in every partition. With the 15 ps skew bound the
-partition's tree is 32 ps longer at SS than with 30 ps, and the clock stage found no branch nearer its aim of
-50 ps at FF than 54 to 62 ps (``build/mtb_core/cts.log``); sign-off's hold checks at the memories' pins pass.
+The memories lead by the same amount flat as alone in every partition. The clock stage's own estimate of the
+leads is 31.6 to 37.8 ps at FF and 47.9 to 54.6 ps at SS, against its aims of 50.0 and 75.1 ps
+(``build/mtb_core/cts.log``); sign-off's hold checks at the memories' pins pass. On the partition of commit
+c235917 the 15 ps skew bound made the tree 32 ps longer at SS than a bound of 30 ps.
 
 ==========  ======================  ======================  ======================
 Partition   offset SS / FF (ps)     tap skew SS / FF        on a path SS / FF
 ==========  ======================  ======================  ======================
-u_core0     +4.3 / +5.5             17.6 / 17.0             15.8 / 15.7
-u_core1     -1.8 / +3.4             13.9 / 12.0             12.3 / 10.8
-u_core2     -9.3 / -4.2             21.8 / 15.1             20.8 / 14.6
-u_core3     -3.3 / +0.5             17.4 / 16.2             16.4 / 15.5
-u_core4     -0.2 / +2.6             19.5 / 21.8             18.4 / 21.3
-u_core5     +6.2 / +13.7            14.9 / 22.0             13.2 / 20.3
+u_core0     +1.8 / +1.5             9.4 / 10.2              7.7 / 8.9
+u_core1     +9.8 / +7.6             21.0 / 18.6             19.7 / 17.7
+u_core2     -0.9 / +2.0             12.2 / 10.8             10.5 / 9.1
+u_core3     -4.8 / -0.1             12.7 / 8.8              10.4 / 6.3
+u_core4     -11.0 / -2.7            17.5 / 8.9              16.2 / 7.5
+u_core5     -4.0 / +1.9             11.4 / 9.3              11.1 / 8.3
 ==========  ======================  ======================  ======================
 
-Flat, every tap is within the 30 ps of the specification. A partition's own port registers lie within 8.1 ps
-of one another; the top's registers at a tap spread over 20 to 45 ps, and the tap stage sets each partition's
-clock pin to the middle of them. On the layouts of commit c235917 ``u_core0``'s tap was the widest (28.5 ps at
-SS): its spine and merge registers stand on both sides of the strip's entrance, which keeps no cells. On those
-of fc9a261 the widest is ``u_core2``'s (21.8 ps at SS) and ``u_core5``'s (22.0 ps at FF).
+Flat, every tap is within the 30 ps of the specification, and ``u_core1``'s is the widest (21.0 ps at SS,
+18.6 ps at FF). At the top alone, where the partition's side spans its whole tree, the bound reads 13.0 to
+28.6 ps. A partition's own port registers lie within 5.1 ps of one another. On the routed layout, before the
+tap stage, the top's registers at a tap spread over 8 to 43 ps, and the stage sets each partition's clock pin
+to the middle of them (``build/corowa_mtb/eco.log``).
 
 Floorplan figures
 -----------------
@@ -602,22 +597,24 @@ row utilization is their area over the rows less the taps, as the floorplan chec
 those between two blocks that face each other with no block between them, and at the top also from the last
 partition to the outline.
 
+On the final layouts of commit 829e445:
+
 =============================  ======================  ======================
 Figure                         mtb_core                corowa_mtb
 =============================  ======================  ======================
-standard cells                 89,812                  67,613
-standard cell area             12,733.6 um2            9,824.4 um2
-core box less blocks           19,954.5 um2            69,195.6 um2
-utilization                    63.8%                   14.2%
-row utilization                67.1%                   16.6%
+standard cells                 91,160                  63,102
+standard cell area             12,763.2 um2            9,643.7 um2
+core box less blocks           19,954.5 um2            81,975.0 um2
+utilization                    64.0%                   11.8%
+row utilization                67.2%                   13.4%
 gaps between blocks            0.576 um (stacked       9.966 to 10.014 um
-                               memories), 145.9 to     (channels, and after
-                               162.4 um (columns)      u_core5 to the outline)
-SLVT share                     26.2%                   7.4%
+                               memories) to 162.4 um   (channels, and after
+                               (columns)               u_core5 to the outline)
+SLVT share                     19.7%                   7.2%
 =============================  ======================  ======================
 
-The SLVT shares agree with ``final_checks.txt``. Over the whole block, six partitions and the top, 24.1% of
-606,485 cells are SLVT. The top's utilization counts the channels, halos and strip over the partitions, where
+The SLVT shares agree with ``final_checks.txt``. Over the whole block, six partitions and the top, 18.4% of
+610,062 cells are SLVT. The top's utilization counts the channels, halos and strip over the partitions, where
 no rows stand.
 
 Check
@@ -716,72 +713,60 @@ four-state reset simulation on the revised partition's netlist. The revised part
 Results
 -------
 
-Both levels of the current RTL routed at full size, the partition from the flow of commit c235917 and the top
-from that of commit fc9a261 (``make gds-mtb_core``, ``make gds-corowa_mtb``, ``make check-flat`` and the flow
-checks of ``scripts/check_flow.py`` on 4 to 8 threads), with every check passing and both final netlists proved
-equal to the RTL in a clean clone's CI run of commit 4dcc073. Slacks are on extracted parasitics, in ps, with the
-SDC's derates.
+Both levels of the RTL of commit 829e445 routed at full size (``make gds-mtb_core``, ``make gds-corowa_mtb``,
+``make check-flat`` and the flow checks of ``scripts/check_flow.py``), with every check passing and both final
+netlists proved equal to the RTL (``make equivalence-mtb_core equivalence-corowa_mtb``). Slacks are on extracted
+parasitics, in ps, with the SDC's derates.
 
 =============================  ======================  ======================
 Figure                         mtb_core                corowa_mtb
 =============================  ======================  ======================
 outline                        195.858 x 119.880 um    1,315.170 x 170.100 um
-cells synthesized              79,920                  43,295
-cells routed                   90,868                  61,841
-standard cell area             12,802 um2              9,566 um2
-utilization of the free rows   67.4%                   13.3%
-SLVT share                     21.8%                   8.1%
-setup at SS, func              +25.7                   +7.8
-hold at FF, func               +8.0                    +6.2
-setup at SS, shift             +5,644                  +206
+cells synthesized              82,221                  43,221
+cells routed                   91,160                  63,102
+standard cell area             12,763 um2              9,644 um2
+utilization of the free rows   67.2%                   13.4%
+SLVT share                     19.7%                   7.2%
+setup at SS, func              +18.7                   +23.2
+hold at FF, func               +6.5                    +6.2
+setup at SS, shift             +5,680                  +243
 TNS                            0                       0
 global-route overflow          0                       0
 router markers after fill      0                       0
 unrouted nets                  0                       0
-clock insertion at SS, FF      200, 135                612, 448
-hold buffers in the netlist    1,048                   4,943
+clock insertion at SS, FF      176, 118                593, 428
+hold buffers in the netlist    823                     6,252
 equivalence to the RTL         proved                  proved
 =============================  ======================  ======================
 
 Cells routed exclude fill and taps; the top's area excludes the partitions. The top's utilization counts the
-strip and channels, where little logic stands. Over the whole block, six partitions and the top, 20.4% of
-607,049 cells are SLVT. The synthesized counts are the sign-off's (sixth run of the partition, fifth of the top).
+strip and channels, where little logic stands. Over the whole block, six partitions and the top, 18.4% of
+610,062 cells are SLVT. The synthesized counts are the sign-off's (eighth run of the partition, sixth of the top),
+which leave buffers and ties aside. The hold buffers are the instances that hold repair added, counted in the final
+netlists.
 
-The memories lead the partition's registers' mean by 56 to 62 ps at FF and 83 to 88 ps at SS (Clock report).
+The memories lead the partition's registers' mean by 38 to 40 ps at FF and 55 to 57 ps at SS (Clock report).
 
 At the top the spine and merge registers at each tap and the partition's port registers arrive within 30 ps,
 measured flat after the tap stage; the figures are those of the Clock report section above. A positive offset
-is a partition whose port registers are later than the tap's registers. On the layouts of commit c235917 the tap
-stage resized six clock-pin buffers and added one in front of ``u_core2`` and one in front of ``u_core3``; on
-those of fc9a261 it resized five and added one in front of ``u_core3`` (``flow/eco.tcl``, records in ``runs/corowa_mtb-clock-taps.rst`` and ``runs/corowa_mtb-exit-taps.rst``).
+is a partition whose port registers are later than the tap's registers. On the layouts of commit 829e445 the tap
+stage resized the six leaf buffers that feed the partitions' clock pins and added one buffer in front of
+``u_core0``'s pin and one in front of ``u_core1``'s, which brought the widest tap at the top alone from 46.0 to
+25.7 ps at SS (``flow/eco.tcl``, ``build/corowa_mtb/eco.log``; the method's records are in
+``runs/corowa_mtb-clock-taps.rst`` and ``runs/corowa_mtb-exit-taps.rst``).
 After the taps' edits the same stage takes hold buffers off the port paths that are under 30 ps at SS, while the
-hold slack through each buffer less its delay at FF stays at 20 ps: earlier stages' hold rounds leave the row
-inputs 40 to 75 ps of hold at FF, and sign-off reads input port paths 7 to 16 ps worse than the flow's extraction
-(``runs/corowa_mtb-grid-ports.rst``).
+hold slack through each buffer less its delay at FF stays at 20 ps, and on these layouts it took 118 off. On the
+layouts of commit c235917 the earlier stages' hold rounds had left the row inputs 40 to 75 ps of hold at FF, and
+sign-off read input port paths 7 to 16 ps worse than the flow's extraction (``runs/corowa_mtb-grid-ports.rst``).
 
-Flat timing in the functional mode at SS, on the layouts of fc9a261, meets inside the partitions (+25.7),
-between top registers (+8.4), across the partitions' pins (+9.6) and on the ports (+30.9); hold flat is +18.8 at
-SS and +6.2 at FF. Before flat timing took the top's own reference register, the node outputs read -26.4
-flat, with the port budgets taken against a partition's register (see Flat timing).
+Flat timing in the functional mode at SS, on the layouts of commit 829e445, meets inside the partitions (+18.75),
+between top registers (+23.18), across the partitions' pins (+58.49) and on the ports (+30.58); hold flat is
++18.67 at SS and +6.18 at FF (see Flat timing). The top alone takes ``u_merger.entry_digest[5511]`` at SS and
+``u_merger.entry_pair[10]`` at FF as the reference register of ``clk_core``, and flat timing takes the same.
 
-``make check-flat`` on the final layouts of commit c4d8aa7's flow, with the top's reference register flat and
-the outputs timed as sign-off times them (on 2 threads, two sessions side by side), passes. Worst slack in ps:
-
-=========================  ===========  ===========  ===========  ===========
-Figure                     func SS      func FF      shift SS     shift FF
-=========================  ===========  ===========  ===========  ===========
-setup, all paths           +23.28       +205.34      +203.61      +551.26
-setup, ports               +23.28       +205.34      +885.03      +894.46
-setup, boundary            +35.42       +443.23      +5,395.66    +5,672.78
-setup, partition           +28.10       +327.11      +9,119.10    +9,418.11
-setup, top                 +46.44       +403.25      +203.61      +551.26
-hold, all paths            +20.04       +6.31        +20.04       +6.31
-=========================  ===========  ===========  ===========  ===========
-
-``node_data[24]`` reads +25.74 flat at SS, against -26.62 with a partition's register as the reference, +1.61
-with the top's register and the router's own timing of outputs, +25.72 in the top's own check and +23.16 in
-sign-off. The worst port path flat is now the input ``row_valid`` to ``u_distributor.row_entry[83]``. The top
-alone takes ``u_merger.entry_pair[203]`` at SS and ``u_merger.entry_digest[5603]`` at FF for ``clk_core``.
+On the layouts of commit c4d8aa7, ``node_data[24]`` read +25.74 flat at SS, against -26.62 with a partition's
+register as the reference, +1.61 with the top's register and the router's own timing of outputs, +25.72 in the
+top's own check and +23.16 in sign-off.
 
 A run of the partition from its floorplan and of the top from synthesis takes about 35 minutes on 6 threads, and
 the partition rebuilt so gave the same DEF, byte for byte apart from its header, as the run before it.

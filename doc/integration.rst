@@ -9,11 +9,9 @@ behaviour at the ports is specified in the interface page, and the layout flow i
 .. image:: corowa_mtb.png
    :width: 800
 
-Unless another source is named, layout figures on this page are read from the top's final DEF of the flow of
-commit c4d8aa7, the layout that the top's second whole sign-off judged (run record "corowa_mtb, second whole
-sign-off"). The layouts rebuilt after the compression unit's change keep that outline, since the partition's
-width is held at 195.858 um (run record "Outline frozen at RTL freeze"); the ports stand where they did, and the
-top's grid has M6 straps in place of the stacks from M5 to M8.
+Unless another source is named, layout figures on this page are read from the top's final DEF of commit 829e445,
+the layout that the top's sixth whole sign-off judged. The partition's width is held at 195.858 um (run record
+"Outline frozen at RTL freeze"), so the outline is that of RTL freeze.
 
 Outline
 -------
@@ -51,7 +49,7 @@ row stream      row_valid, row_ready, row_last,                  163    north  M
                 row_index[31:0], row_data[127:0]
 scan            scan_en, scan_in[7:0], scan_out[7:0]             17     west   M4     y = 155.868 to 159.036
 clocks          clk_core, clk_reg                                2      west   M4     y = 152.124 to 152.220
-node stream     node_valid, node_ready, node_level[5:0],         296    west   M4     y = 119.868 to 152.028
+node stream     node_valid, node_ready, node_level[5:0],         296    west   M4     y = 119.964 to 152.028
                 node_index[31:0], node_data[255:0]
 resets          rst_core_n, rst_reg_n                            2      west   M4     y = 39.996 to 40.092
 register port   reg_req, reg_ack, reg_write, reg_addr[9:0],      77     west   M4     y = 29.052 to 36.348
@@ -80,9 +78,9 @@ the block, and the block divides none. The clock inputs are timed as driven by a
 (``constraints/corowa_mtb.common.sdc``).
 
 The port budgets count from the mean arrival of the clock at the block's own registers, not from the clock pin.
-From ``clk_core`` the block's tree reaches the top's registers 612.3 ps later at SS and 447.8 ps later at FF on
-their mean (582.5 to 625.4 ps and 413.2 to 459.9 ps), and ``clk_reg`` reaches its registers 92.2 ps and 58.1 ps
-later (flow document, Clock report, top's layout of commit fc9a261). The chip's tree must therefore feed
+From ``clk_core`` the block's tree reaches the top's registers 592.7 ps later at SS and 427.9 ps later at FF on
+their mean (582.5 to 604.1 ps and 416.6 to 441.6 ps), and ``clk_reg`` reaches its registers 88.0 ps and 56.1 ps
+later (flow document, Clock report, top's layout of commit 829e445). The chip's tree must therefore feed
 ``clk_core`` that much earlier than the
 registers that face the row and node streams, in the same way as the top feeds its partitions. The Liberty views
 carry the insertion of the delivered layout, which supersedes these figures.
@@ -133,18 +131,18 @@ the block's M9 pins, with 4 mW for each SRAM, and the chip's own drop up to thos
 =============  =====  ==================  ================================================
 Level          Share  Measured VDD / VSS  Run
 =============  =====  ==================  ================================================
-corowa_mtb     2.0%   1.82% / 1.88%       corowa_mtb, fifth whole sign-off
-mtb_core       1.0%   0.68%               mtb_core, sixth whole sign-off
+corowa_mtb     2.0%   1.81% / 1.80%       corowa_mtb, sixth whole sign-off
+mtb_core       1.0%   0.68%               mtb_core, eighth whole sign-off
 =============  =====  ==================  ================================================
 
-The top's figure is the drop from its M9 pins, with each partition drawing the 69.4 mW of its own run: 1.82% and
-1.88% at the top's own cells (the west end's east edge), and 0.91 to 0.99% at the partitions' supply terminals,
-to which the partition's own 0.68% adds. Sign-off joins each partition's supply at the middle of each of its M6
-pin shapes; the top's M7 and M9 pairs stand astride those middles (``runs/corowa_mtb-grid-ports.rst``). A chip
-grid that feeds the M9 straps along their length keeps these figures; one that feeds them at a few points adds its
-own drop.
+The top's figure is the drop from its M9 pins, with each partition drawing the 69.3 mW of its own run: 1.81% and
+1.80% at the top's own cells (the west end's east edge). At the partitions' supply terminals the top's fifth whole
+sign-off, on the top's layout of commit fc9a261, read 0.91 to 0.99%, to which the partition's own 0.68% adds.
+Sign-off joins each partition's supply at the middle of each of its M6 pin shapes; the top's M7 and M9 pairs stand
+astride those middles (``runs/corowa_mtb-grid-ports.rst``). A chip grid that feeds the M9 straps along their
+length keeps these figures; one that feeds them at a few points adds its own drop.
 
-The same runs give 69.4 mW for each partition and 442.5 mW for the block on the testbench's workload at TT. The
+The same runs give 69.3 mW for each partition and 441.6 mW for the block on the testbench's workload at TT. The
 memories have typical-only views, so the power and drop figures are estimates.
 
 Layers and keep-outs
@@ -186,8 +184,8 @@ scan           scan_in[7], scan_out[7]           clk_reg   1.6 ns           1.6 
 
 In shift mode every port has 4.0 ns of the 10 ns period (40%), on the clock of the logic behind it. The node
 outputs are timed into 10 fF, so the chip must buffer them near the block before the long route to the proof
-memory. In the top's fifth whole sign-off the inputs meet setup at SS by 29.8 ps or more and the outputs by
-40.3 ps or more; hold at FF is met by 6.2 ps (``reg_wdata`` into the register port).
+memory. In the top's sixth whole sign-off the inputs meet setup at SS by 28.0 ps or more (``row_data[26]``) and
+the outputs by 75.3 ps or more; hold at FF is met by 5.9 ps (``reg_wdata[15]`` into the register port).
 
 Hand-off views
 --------------
@@ -244,18 +242,18 @@ n as the last node of the tree (interface page, Node stream). The valid and read
 the same. The reference model estimates 33.9 to 34.4 block cycles a permutation for the revised rule at L = 8
 and S = 2 to 6, against 34.6 for the base rule (reference model, Issue select model).
 
-The revised revision is built by ``make eco-mtb_core top-eco``: on the layouts of commit c235917 the ECO adds or
-resizes 178 cells, and the revised partition meets setup at SS by 21.0 ps and hold at FF by 6.4 ps in the flow's
-own check; the revised top, on the revised partition's views and the top's layout of commit fc9a261, by 7.8 ps
-and 6.2 ps. Its outline, pins, memories,
-power grid and clock tree are those of the base, so its Liberty views differ from the base's only in the arcs
-that the change touches. No whole sign-off of the revision has been run, so its IR drop and power are not
-measured.
+The revised revision is built by ``make eco-mtb_core top-eco``. On the layouts of commit 3f9c274 the ECO adds 136
+cells and resizes 25 (161 of the 300 allowed), removes 18 and moves no flop, and the revised partition meets setup
+at SS by 16.4 ps and hold at FF by 6.5 ps in the flow's own check. The revised top of commit 3f9c274, the base
+top's layout with the revised partition's views, meets setup at SS by 17.7 ps and hold at FF by 6.2 ps flat
+(``make check-flat-eco``), and its scan test passes. Its outline, pins, memories, power grid and clock tree are
+those of the base, so its Liberty views differ from the base's only in the arcs that the change touches. No whole
+sign-off of the revision has been run, so its IR drop and power are not measured.
 
 Open items
 ----------
 
-The base revision passed its whole sign-off at both levels in one build folder (the partition's sixth run and
-the top's fifth), but not yet from a clean checkout's ``make signoff``, and the revised revision has had no whole
-run. The open items, each with its figure and cause, are listed under Open items in the
-README and in the sign-off's pending list (``signoff/pending``), and this page does not repeat them.
+The base revision passed its whole sign-off at both levels in one build folder (the partition's eighth run and the
+top's sixth, on the layouts of commit 829e445), but not yet from a clean checkout's ``make signoff``, and the
+revised revision has had no whole run. The open items, each with its figure and cause, are listed under Open items
+in the README and in the sign-off's pending list (``signoff/pending``), and this page does not repeat them.

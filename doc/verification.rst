@@ -833,8 +833,9 @@ which S-boxes issue, the digests stay right, and the sign-off drops assertions f
   which then takes the kind of the latest start in every cycle but its own starts and so counts as a leaf. It
   survived the run of commit 3a09c6d, whose checks cover only contexts 1 and 3. The comparison of the second
   chunk's compression, which runs on context 2, was added for it, and on the sign-off's mutated top with this
-  mutant the run fails (see Order of issue). With that bench (commit d8f78fa) the top's bench check passed the
-copy's eleven runs in 34.4 s of simulation at a load average of 12 (``--only design,bench -j 3``). The top's
+  mutant the run fails (see Order of issue).
+
+With that bench (commit d8f78fa) the top's bench check passed the copy's eleven runs in 34.4 s of simulation at a load average of 12 (``--only design,bench -j 3``). The top's
 check was run again with the bench of commit 9078a44 (``--only bench,coverage,mutants -j 4``, last row of the
 table, 32.1 s of simulation): the kind-flop mutant (control 109) is caught by ``+test=issue_order``, and the
 control draw now misses two, both in the row distributor.

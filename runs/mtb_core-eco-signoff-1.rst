@@ -20,9 +20,17 @@ eight cores::
 Setup at SS read +25.1 ps and hold at FF +6.3 ps, power 69.6 mW on the workload (35.52 cycles a permutation).
 Bench, coverage and mutants stayed open under the listed ``throughput_s2`` rows. Gate simulation failed on the same
 run on both netlists, which the list had named for the RTL bench alone; the list now names it for the netlists too
-(commit of this record's run below). The record check wanted a first ``--record`` run of the revision.
+(commit 3d434ea). The record check wanted a first ``--record`` run of the revision.
 
-A second whole run with ``--record`` was started at 09:00 on the same layouts with that list. A ``--only slack`` run
+A second whole run with ``--record``, on the same layouts with the pending list of commit 3d434ea (the
+netlists' rows added), ran from 09:00 to 09:29 with the same figures::
+
+    OPEN  gatesim      22 of 24 items passed, 1243 s
+    PASS  ir           2 of 2 items passed, 1689 s
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN mtb_core-eco (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+
+Every check that is not open passed; the open ones are the listed ``throughput_s2`` rows. A ``--only slack`` run
 of the revised top on the base top's layout of commit 829e445 with this revised partition's views passed its 42
 items (setup +28.0 ps at SS on ``row_data[26]``, hold +5.9 ps at FF on ``reg_wdata[15]``, 08:21 to 08:53); the
 revised top's power and IR with the revised partition's power were not run.

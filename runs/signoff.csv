@@ -26,3 +26,16 @@ mtb_core,setup_slack_ns,0.026028
 mtb_core,synth_cells,82475
 mtb_core,timed_endpoints,46756
 mtb_core,wire_length_um,640495
+mtb_core-eco,bench_cycles_per_permutation,35.52
+mtb_core-eco,cell_area_um2,12778
+mtb_core-eco,core_area_um2,23216.6
+mtb_core-eco,die_area_um2,23479.5
+mtb_core-eco,excepted_endpoints,0
+mtb_core-eco,exceptions,2
+mtb_core-eco,hold_slack_ns,0.006335
+mtb_core-eco,period_ns,0.909
+mtb_core-eco,power_mw,69.5594
+mtb_core-eco,setup_slack_ns,0.025102
+mtb_core-eco,synth_cells,82080
+mtb_core-eco,timed_endpoints,46816
+mtb_core-eco,wire_length_um,641391

@@ -109,13 +109,13 @@
      assert property (@(posedge clk) disable iff (rst || !reset_seen) lane_uses[l] <= 3'd1);
    end
  
-+  // no leaf waits more than 64 cycles for its s-box
++  // no leaf waits more than 64 cycles for its s-box; the count starts from reset, like the checks
 +  logic [3:0][6:0] leaf_wait_q;
 +
 +  always_ff @(posedge clk) begin
 +    for (int c = 0; c < 4; c++) begin
 +      leaf_wait_q[c] <= '0;
-+      if (ready_next[c] && !compression_q[c] && !sbox_grant_next[c]) begin
++      if (!rst && ready_next[c] && !compression_q[c] && !sbox_grant_next[c]) begin
 +        leaf_wait_q[c] <= leaf_wait_q[c] + 7'd1;
 +      end
 +    end

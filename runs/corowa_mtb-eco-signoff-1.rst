@@ -48,3 +48,24 @@ byte-identical, as are the ECO's DEF, netlist and views (GDS streams differ only
   6 of 6, the other three open on the listed ``throughput_s2`` rows.
 
 The figures of this run were written to ``runs/signoff.csv`` by ``--record``.
+
+A second whole run with ``--record``, on the mend (commit 865d241) and the same layouts, ran from 14:44 to 16:06
+on eight cores::
+
+    OPEN  gatesim      22 of 24 items passed, 365 s
+    PASS  power        4 of 4 items passed, 2862 s
+            note: the power of mtb_core is only what Liberty and power.macro_mw state, if anything, so power and
+                  IR drop are estimates
+    PASS  ir           2 of 2 items passed, 4505 s
+    PASS  routing      5 of 5 items passed, 4895 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail mtb_core: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL corowa_mtb-eco (not signed off): 24 passed; failed: levels; open: bench, coverage, mutants, gatesim
+
+Gate simulation was open on the listed rows alone, and every other check passed with the first run's timing
+figures. It failed on the levels item: rebuilding the revision after the mend streamed the revised partition's GDS
+again from the same DEF, and the new stream differs in its dates (same size, DEF and netlist byte-identical), so
+the partition's own whole run no longer matches it. For the same reason the power check counted no partition power
+(25.8 mW for the top's own cells) and the static drop was judged without it; the first run's 443.1 mW and 1.81%
+stand as the figures with the partitions. Its recorded figures were not kept in ``runs/signoff.csv``, which holds
+the first run's. A whole run of the revised partition on the current GDS, followed by the top's, closes it.

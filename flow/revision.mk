@@ -60,7 +60,10 @@ $(ECO)/final/mtb_core.gds: $(ECO)/final.odb $(ECO)/gds.inputs
 	  --out $@ > $(ECO)/gds.log 2>&1
 
 # the ECO's limits: cells added or resized, flops moved and clock cells, against the base's DEF
-$(ECO)/eco_check.txt: $(ECO)/final.odb $(PARTITION)/final.odb scripts/check_eco.py
+$(ECO)/eco_check.inputs: FORCE
+	@$(STAMP) $@ scripts/check_eco.py
+
+$(ECO)/eco_check.txt: $(ECO)/final.odb $(PARTITION)/final.odb $(ECO)/eco_check.inputs
 	python3 scripts/check_eco.py --base $(PARTITION)/final/mtb_core.def --revised $(ECO)/final/mtb_core.def \
 	  > $@.new; status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
 

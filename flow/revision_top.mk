@@ -26,8 +26,12 @@ $(ECO)/views/mtb_core_%.lib: $(ECO)/final.odb $(ECO)/abstract_%.inputs
 
 $(ECO)/views/mtb_core.lef: $(ECO)/views/mtb_core_SS.lib
 
-# the revised abstract against the base's: the top is kept only while they agree
-$(ECO)/views/lef_check.txt: $(ECO)/views/mtb_core.lef $(PARTITION)/views/mtb_core.lef scripts/compare_lef.py
+# The revised abstract against the base's: the top is kept only while they agree. The script's
+# stamp keeps a fresh checkout from streaming the top's GDS again for a new file date alone.
+$(ECO)/lef_check.inputs: FORCE
+	@$(STAMP) $@ scripts/compare_lef.py
+
+$(ECO)/views/lef_check.txt: $(ECO)/views/mtb_core.lef $(PARTITION)/views/mtb_core.lef $(ECO)/lef_check.inputs
 	python3 scripts/compare_lef.py --macro mtb_core $(PARTITION)/views/mtb_core.lef $(ECO)/views/mtb_core.lef \
 	  > $@.new; status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
 

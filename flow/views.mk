@@ -46,7 +46,11 @@ $(VIEWS_DIR)/$(1)/$(2).gds: $(BUILD_DIR)/$(1)/final/$(2).gds
 	mkdir -p $$(@D)
 	cp $(BUILD_DIR)/$(1)/final/$(2).gds $$@
 
-$(VIEWS_DIR)/$(1)/manifest.txt: $(call view_files,$(1),$(2)) $(call view_readbacks,$(1)) scripts/view_manifest.py
+$(VIEWS_DIR)/logs/$(1)/manifest.inputs: FORCE
+	@$$(STAMP) $$@ scripts/view_manifest.py
+
+$(VIEWS_DIR)/$(1)/manifest.txt: $(call view_files,$(1),$(2)) $(call view_readbacks,$(1)) \
+  $(VIEWS_DIR)/logs/$(1)/manifest.inputs
 	python3 scripts/view_manifest.py --out $$@ $(call view_files,$(1),$(2))
 endef
 

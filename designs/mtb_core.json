@@ -69,7 +69,8 @@
    "+test=errors",
    "+test=limits",
    "+test=deep",
-   "+test=pending_wait"
+   "+test=pending_wait",
+   "+test=pending_pulses"
   ],
   "instance": "dut.u_core0"
  },

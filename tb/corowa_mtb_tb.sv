@@ -170,6 +170,8 @@ module corowa_mtb_tb;
   int pulse_period;
   int pulse_width;
   longint pulse_from_cycle;
+  longint pulse_to_cycle;
+  bit pulse_past_waits;
 
   // pending words of each core as its node order implies
   bit word_held [6][32];
@@ -636,7 +638,7 @@ module corowa_mtb_tb;
     // node sink
     if ($realtime + core_low_ns > override_from_ns && $realtime + core_low_ns < override_to_ns) begin
       node_ready = override_value;
-    end else if (pulse_period > 0 && word_waits == 0) begin
+    end else if (pulse_period > 0 && core_cycle < pulse_to_cycle && (word_waits == 0 || pulse_past_waits)) begin
       node_ready = core_cycle >= pulse_from_cycle && (core_cycle - pulse_from_cycle) % pulse_period < pulse_width;
     end else begin
       if (ready_run == 0) begin
@@ -1384,6 +1386,23 @@ module corowa_mtb_tb;
     finish_tree("deep tree");
   endtask
 
+  // The pending-word tree with node_ready high 2 cycles in every 230, waits or not, from 1,000 to 26,000 cycles
+  // after START. The contexts of a core then finish in groups over most of the tree, and the deferrals at shared
+  // words must still let every context through. Of the periods from 200 to 270 cycles, only 230 and 255 hold a
+  // context back long enough that a deferral at the wrong word stalls the tree.
+  task automatic run_pending_pulses();
+    load_constants(0, CONSTANT_COUNT - 1);
+    pulse_period = 230;
+    pulse_width = 2;
+    pulse_past_waits = 1'b1;
+    pulse_from_cycle = cycle_limit;
+    pulse_to_cycle = cycle_limit;
+    begin_tree(1, 7, 3, 4);
+    pulse_from_cycle = core_cycle + 1000;
+    pulse_to_cycle = core_cycle + 26000;
+    finish_tree("pulsed node stream");
+  endtask
+
   // n = 7, S = 3, L = 4 gives each core two or three chunks, whose level-1 pairs share two words. node_ready
   // stays low for 1,000 cycles after START and is then high for 6 cycles in every 175, so that the cores push
   // their nodes in bursts and a pair of a core's second chunk comes to its word while the first chunk's pair still
@@ -1399,6 +1418,7 @@ module corowa_mtb_tb;
     pulse_period = period;
     pulse_width = width;
     pulse_from_cycle = cycle_limit;
+    pulse_to_cycle = cycle_limit;
     begin_tree(1, 7, 3, 4);
     pulse_from_cycle = core_cycle + 1000;
     finish_tree("pending-word wait");
@@ -1458,6 +1478,8 @@ module corowa_mtb_tb;
     pulse_period = 0;
     pulse_width = 1;
     pulse_from_cycle = 0;
+    pulse_to_cycle = 0;
+    pulse_past_waits = 1'b0;
     row_ready_seen = 1'b0;
     node_valid_seen = 1'b0;
     node_data_seen = '0;
@@ -1510,6 +1532,7 @@ module corowa_mtb_tb;
       "reset_reg": run_reset_reg();
       "reset_sweep": run_reset_sweep();
       "errors": run_errors();
+      "pending_pulses": run_pending_pulses();
       "limits": run_limits();
       "deep": run_deep();
       "pending_wait": run_pending_wait();

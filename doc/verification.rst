@@ -116,6 +116,10 @@ Plusargs                        Content                                         
                                 cycles after START, then high 6 cycles in every 175 until
                                 the first pending-word wait shows, then high. Fails when
                                 no wait shows (see Pending words)
+``+test=pending_pulses``        the tree of ``+test=pending_wait`` with ``node_ready`` low   39,000
+                                for 1,000 cycles after START, then high 2 cycles in every
+                                230, waits or not, until 26,000 cycles after START, then
+                                high. Listed for the partition only (see Pending words)
 ==============================  ===========================================================  ===========
 
 The minimum reset length is the larger of 16 ``clk_core`` and 4 ``clk_reg`` periods (16 ns in func), as the
@@ -165,7 +169,7 @@ It is measured from the transfer of the (N/4)-th level-0 node to that of the (3N
 (N/2) (L/4 + 1). Both runs fail above the specification's 36 cycles. The workload run also gives the activity for
 power.
 
-The sign-off's bench runs them on trees of 256 leaves (n = 8), which keeps its ten runs within 40 s. ``make
+The sign-off's bench runs them on trees of 256 leaves (n = 8), which keeps its runs within 40 s. ``make
 throughput-large`` builds the same bench and runs both on trees of 1,024 leaves (``+leaves_log=10``), the size
 at which the Interface page states the figure, and ``make throughput-large-eco`` does the same on the revision.
 Each fails unless every run ends in BENCH PASS with a figure. On the RTL of commit 829e445 they read:
@@ -233,6 +237,26 @@ waits, each of them the first wait that its core had, and no core had a wait tha
 Both checks were seen to fail. ``+ready_period=180`` gives no wait, and the run fails with "no context waited for
 its pending word; the run misses its aim" after a correct tree. With the age comparison inverted in a copy of the
 bench, the run fails at the wait of node (1, 42).
+
+A fault in the deferral itself mostly stays inside the rules above. In mutant 20 of the partition's draw, context 1
+compares its node at the word of context 3's level, so some deferrals are missed and others are taken against the
+wrong word. It was studied on a copy of the RTL with the same change, which gives the same runs as the sign-off's
+mutated partition. Finishing nodes go out in another order, which the Interface page leaves free. In 360 random
+stall patterns (n = 6 to 8, S = 2 and 3) every wait of the copy was on an older pair, as the compression unit's
+own wait condition showed. Level-0 nodes waited at the port in 33 of those patterns and never on the RTL, but no
+rule forbids such a wait: it needs the leaves of a core to finish in row order, which is seen and not specified.
+
+What the fault can break at the ports is progress. ``+test=pending_pulses`` builds the tree of
+``+test=pending_wait``, pulses ``node_ready`` 2 cycles in every 230 from 1,000 to 26,000 cycles after START,
+whatever waits show, and then holds it high, so that each core's contexts finish in groups over most of the tree.
+The run has no check beyond the bench's stall limit. On the RTL the tree completes in 36,686 cycles. On the
+sign-off's mutated partition with mutant 20, core 1 holds leaf (0, 63) on context 1 while context 3 waits at
+level-1 word 7 for pair 15, whose second node needs that leaf, and contexts 0 and 2 wait at word 3 for the leaf's
+own pair. Context 1 is deferred behind context 3 by the wrong word, and the tree stops at 239 of 255 nodes. The
+period is narrow. With pulses that end at the first wait, as in ``+test=pending_wait``, only the periods 230 and
+255 stalled the copy among 200 to 270 cycles at widths of 1 to 4, and seeds 2 and 7 gave no stall. With the
+revised issue rule the copy stalled only at 213 cycles, and only after more than 32,000 cycles of pulses, so the
+revision's runs leave ``+test=pending_pulses`` out.
 
 Formal check of the compression unit
 ------------------------------------
@@ -316,6 +340,13 @@ The bar of each draw is given in parentheses. Unreached lines and branches are t
 sponge's read state (no input leads to its three unused codes), a job read held back by a job write or a node store
 in the same cycle, a slot whose rows finish reading before those of the older slot, the condition of the double-booking
 assertion in ``issue_select``, which holds only on a fault, and, at the top, a register request held high after ``reg_ack`` has risen.
+
+Since the pair order was added to the compression unit, the partition's draw holds mutant 20, a constant bit of
+``level`` in ``next_word``, which survived the ten runs (28 of 30). ``+test=pending_pulses`` catches it (see Pending
+words). At commit 607495a, with eleven runs, ``signoff run signoff/mtb_core.toml --only bench,coverage,mutants -j
+4`` gave 99.5 % of lines, 98.5 % of branches, 29 of 30 mutants and 16 of 20 control mutants, with the partition's
+survivors listed below. The eleven runs took 20.6 s of simulation at a load average of about 12, 3.0 s of it in
+``+test=pending_pulses``.
 
 The job-credit mutant caught at the top (``row_distributor``, line 275) is caught only by the throughput limit
 of ``+test=throughput_s2``: the run reads 36.12 cycles per permutation against 35.16 without it (35.21 before

@@ -69,3 +69,32 @@ the partition's own whole run no longer matches it. For the same reason the powe
 (25.8 mW for the top's own cells) and the static drop was judged without it; the first run's 443.1 mW and 1.81%
 stand as the figures with the partitions. Its recorded figures were not kept in ``runs/signoff.csv``, which holds
 the first run's. A whole run of the revised partition on the current GDS, followed by the top's, closes it.
+
+A third whole run with ``--record``, on the RTL of commit 7bd9605 and the same layouts, in the build folder in
+which the revised partition's third whole run had just judged the current GDS (``mtb_core-eco-signoff-1.rst``),
+ran from 19:34 to 20:51 on eight cores::
+
+    OPEN  bench        15 of 16 items passed, 62 s
+    OPEN  coverage     1 of 2 items passed, 65 s
+    PASS  equiv        6 of 6 items passed, 210 s
+    OPEN  gatesim      22 of 24 items passed, 375 s
+    OPEN  mutants      0 of 1 items passed, 454 s
+    PASS  power        4 of 4 items passed, 1900 s
+    PASS  lvs          7 of 7 items passed, 2238 s
+    PASS  crossings    7 of 7 items passed, 2345 s
+    PASS  slack        42 of 42 items passed, 2698 s
+    PASS  drc          3 of 3 items passed, 3099 s
+    PASS  ir           2 of 2 items passed, 3769 s
+    PASS  routing      5 of 5 items passed, 4608 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail mtb_core: build/signoff/mtb_core-eco/report.json says OPEN [open: listed at the block's level]
+    SIGNOFF OPEN corowa_mtb-eco (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every item that is not open passed, and the open ones are the listed ``throughput_s2`` rows, at this level and,
+through the levels item, at the revised partition's. The figures are the first run's: setup +28.0 ps at SS, hold
++5.9 ps at FF, 443.1 mW with each partition at its own run's 69.56 mW, and static drop 1.81% on VDD (12.7 mV at
+``u_arbiter.node_data[10]``) and 1.80% on VSS, so ``runs/signoff.csv`` is unchanged.
+
+The top's GDS had been streamed again before this run, since the abstracts' comparison, on which it depends, was
+remade for the new file date of its script in a fresh checkout. That comparison and the ECO's limits check now
+depend on stamps of their scripts' contents (commit 461be9c).

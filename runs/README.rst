@@ -73,6 +73,8 @@ corowa_mtb-eco, first whole sign-off      ``corowa_mtb-eco-signoff-1.rst``     s
 corowa_mtb-eco, second whole sign-off     ``corowa_mtb-eco-signoff-1.rst``     sign-off        +28.0     -         +5.9     -             0    9,648
 mtb_core-eco, third whole sign-off        ``mtb_core-eco-signoff-1.rst``       sign-off        +25.1     -         +6.3     -             0    12,778
 corowa_mtb-eco, third whole sign-off      ``corowa_mtb-eco-signoff-1.rst``     sign-off        +28.0     -         +5.9     -             0    9,648
+mtb_core, ninth sign-off, clean           ``clean-checkout-signoff.rst``       sign-off        +26.0     -         +6.3     -             0    12,763
+corowa_mtb, seventh sign-off, clean       ``clean-checkout-signoff.rst``       sign-off        +28.0     -         +5.9     -             0    9,648
 ========================================  ===================================  ==============  ========  ========  =======  ============  ===  ==========
 
 A dash is a figure that the run did not reach or that was not kept.

@@ -71,17 +71,26 @@ $(BUILD_DIR)/%/equivalence.inputs: FORCE
 
 FORCE:
 
-# synthesis
-$(PARTITION)/synth/mtb_core.v: $(PARTITION)/synth.inputs
-	mkdir -p $(@D)
-	$(PIN) $(SYNTHESIS) top mtb_core netlist $@ sdc constraints/mtb_core.func.sdc reports $(@D) \
-	  rtl "$(RTL)" threads $(THREADS) stages $(@D)/stages > $(@D)/synth.log 2>&1
+# Synthesis writes its netlist beside the last one and replaces it only when it differs, so that an RTL
+# change in one level leaves the other's layout and GDS as they were. The done file records the run.
+keep_netlist = if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-$(TOP)/synth/corowa_mtb.v: $(TOP)/synth.inputs $(PARTITION)/views/mtb_core_SS.lib
+$(foreach level,$(LEVELS),$(eval $(BUILD_DIR)/$(level)/synth/$(level).v: $(BUILD_DIR)/$(level)/synth/done ;))
+
+$(PARTITION)/synth/done: $(PARTITION)/synth.inputs
 	mkdir -p $(@D)
-	$(PIN) $(SYNTHESIS) top corowa_mtb netlist $@ sdc constraints/corowa_mtb.func.sdc reports $(@D) \
-	  rtl "$(RTL)" blackbox mtb_core libs $(PARTITION)/views/mtb_core_SS.lib threads $(THREADS) \
+	$(PIN) $(SYNTHESIS) top mtb_core netlist $(@D)/mtb_core.v.new sdc constraints/mtb_core.func.sdc reports $(@D) \
+	  rtl "$(RTL)" threads $(THREADS) stages $(@D)/stages > $(@D)/synth.log 2>&1
+	$(call keep_netlist,$(@D)/mtb_core.v)
+	touch $@
+
+$(TOP)/synth/done: $(TOP)/synth.inputs $(PARTITION)/views/mtb_core_SS.lib
+	mkdir -p $(@D)
+	$(PIN) $(SYNTHESIS) top corowa_mtb netlist $(@D)/corowa_mtb.v.new sdc constraints/corowa_mtb.func.sdc \
+	  reports $(@D) rtl "$(RTL)" blackbox mtb_core libs $(PARTITION)/views/mtb_core_SS.lib threads $(THREADS) \
 	  stages $(@D)/stages > $(@D)/synth.log 2>&1
+	$(call keep_netlist,$(@D)/corowa_mtb.v)
+	touch $@
 
 # layout stages, each from the database of the one before
 previous_floorplan = synth/$(1).v

@@ -26,10 +26,14 @@ equivalence-mtb_core-eco: $(ECO)/equivalence/pass
 $(ECO)/synth.inputs: $(REVISION)/applied FORCE
 	@$(STAMP) $@ $(REVISION_RTL) $(wildcard constraints/mtb_core.*.sdc) /opt/signoff/sdc.tcl tools/synth.tcl flow/platform.tcl
 
-$(ECO)/synth/mtb_core.v: $(ECO)/synth.inputs
+$(ECO)/synth/mtb_core.v: $(ECO)/synth/done ;
+
+$(ECO)/synth/done: $(ECO)/synth.inputs
 	mkdir -p $(@D)
-	$(PIN) $(SYNTHESIS) top mtb_core netlist $@ sdc constraints/mtb_core.func.sdc reports $(@D) \
+	$(PIN) $(SYNTHESIS) top mtb_core netlist $(@D)/mtb_core.v.new sdc constraints/mtb_core.func.sdc reports $(@D) \
 	  rtl "$(REVISION_RTL)" threads $(THREADS) stages $(@D)/stages > $(@D)/synth.log 2>&1
+	$(call keep_netlist,$(@D)/mtb_core.v)
+	touch $@
 
 # the edit list: cones of the endpoints that the revision changes, against the base's final netlist
 $(ECO)/edits.inputs: FORCE

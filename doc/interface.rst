@@ -177,8 +177,10 @@ the edge that enters reset until a tree runs again, so no beat is taken and no n
 reset. A register access in flight across the crossing completes once, with
 ``reg_rdata`` 0 if the core side had not answered.
 
-``rst_reg_n`` resets the register domain alone. The register domain enters reset at the first ``clk_reg`` edge
-after ``rst_reg_n`` falls. An access in flight is abandoned there, and ``reg_ack`` falls. Settings,
+``rst_reg_n`` resets the register domain alone. The register domain enters reset at the third ``clk_reg`` edge
+after ``rst_reg_n`` falls, or the fourth if the fall meets the first edge, since the assertion passes two plain
+stages so that every flop of the register port sees it on one edge. An access in flight before that edge can
+still complete, and one still in flight at it is abandoned there. ``reg_ack`` is low from that edge. Settings,
 constants, status and a running tree are unaffected, because they live in the core domain. The core side of the
 crossing is cleared by the register domain's reset, so a half-done access is neither repeated nor left pending.
 

@@ -38,8 +38,8 @@ node handshake              ``node_valid``, ``node_data``, ``node_level`` and ``
 row handshake               ``row_ready`` low before START, after the N-th row and from 12 cycles after
                             ``rst_core_n`` falls until the next START; the bench holds each beat until taken
 register handshake          ``reg_ack`` rises only on a request and stays high while it is held; ``reg_rdata``
-                            stable while ``reg_ack`` is high; ``reg_ack`` low from the second ``clk_reg`` edge of
-                            ``rst_reg_n``
+                            stable while ``reg_ack`` is high; ``reg_ack`` low from the fourth falling ``clk_reg``
+                            edge of ``rst_reg_n``
 registers after a tree      ``STATUS`` = IDLE, LOADED and the errors that the run caused; ``PERMS`` = N L/4 + N - 1;
                             ``NODES`` = 2N - 1; ``CYCLES`` within 2 of the cycles from the START access to the root
 registers during a tree     ``STATUS`` = RUNNING and LOADED with only the errors that can arise; ``PERMS`` never
@@ -577,8 +577,9 @@ Periods are in ps. In each round one reset falls during a ``TREE`` write, or for
 ``STATUS`` read, at a random time or 1 to 20 ps before a rising edge of either clock. It is held for the minimum
 length or up to two ``clk_reg`` periods longer, and while ``rst_reg_n`` is low the host drives another ``TREE``
 value. An access follows in the first ``clk_reg`` cycle after the release. A zero-delay simulation cannot split
-flops inside their aperture, so the bench checks instead that each flag of the other domain's reset at
-``reg_port`` changes only in the time step of a rising edge of the clock that samples it. It also checks that
+flops inside their aperture, so the bench checks instead that every reset that ``reg_port`` takes as data, its own
+domain's and each flag of the other domain's, changes only in the time step of a rising edge of the clock that
+samples it. It also checks that
 ``cross_request`` is low a cycle after the register side sees the core reset, that no request from before a reset
 is pending when the core side leaves it, and that every access in flight at a core reset completes. ``TREE`` must
 then hold its reset value or the value written after the release (core reset), or the value from before the round

@@ -36,6 +36,7 @@ module corowa_mtb (
   logic               core_reset_sync;
   logic [8:1]         core_reset_stage;
   logic               core_reset;
+  logic               reg_reset_sync;
   logic               reg_reset;
   logic               core_reset_at_reg;
   logic               reg_reset_at_core;
@@ -113,12 +114,19 @@ module corowa_mtb (
   reset_sync u_reg_reset_sync (
     .clk   (clk_reg),
     .rst_n (rst_reg_n),
-    .reset (reg_reset)
+    .reset (reg_reset_sync)
   );
 
-  // The other domain's reset is caught asynchronously, so that a short pulse is still seen, and its
-  // assertion then passes two plain stages, so that every flop of the register port sees the flag on
-  // the same edge of its own clock.
+  // Each reset is caught asynchronously, so that a short pulse is still seen, and its assertion then
+  // passes two plain stages, so that every flop of the register port sees it on the same edge of its
+  // own clock.
+  sync_2ff u_reg_reset_flag (
+    .clk     (clk_reg),
+    .clear_n (1'b1),
+    .d       (reg_reset_sync),
+    .q       (reg_reset)
+  );
+
   reset_sync u_core_reset_reg_sync (
     .clk   (clk_reg),
     .rst_n (rst_core_n),

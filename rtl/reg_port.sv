@@ -127,8 +127,8 @@ module reg_port (
     end
   end
 
-  // The held access is taken only as a crossing starts. A reset of the register domain drops the request
-  // at once, but the core side can still act on it until its flag of that reset comes through.
+  // The held access is taken only as a crossing starts. A reset of the register domain drops the request,
+  // but the core side can still act on it until its flag of that reset comes through.
   always_ff @(posedge clk_reg) begin
     if (cross_start && !reg_reset) begin
       hold_write <= reg_write;

@@ -75,16 +75,16 @@ reason = "written by the core side before it raises the acknowledge and held unt
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
-to = ["u_core_reset_sync.*", "u_reg_reset_sync.*"]
-reason = "asynchronous resets into their own domain's synchronizer, which clears at once and releases after two edges of its clock"
+to = ["u_core_reset_sync.*"]
+reason = "the core reset into its own domain's synchronizer, which clears at once and releases after two edges of clk_core; the reset pipeline's plain stages carry both to the domain's flops"
 modes = ["func"]
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
-to = ["u_core_reset_reg_sync.*", "u_reg_reset_core_sync.*"]
+to = ["u_reg_reset_sync.*", "u_core_reset_reg_sync.*", "u_reg_reset_core_sync.*"]
 stages = 4
-reason = "each reset into a synchronizer of the other clock, behind which two plain stages (u_core_reset_reg_flag, u_reg_reset_core_flag) carry its assertion as well as its release to the register port on edges of that clock"
+reason = "each reset into a synchronizer of the register port's clocks, behind which two plain stages (u_reg_reset_flag, u_core_reset_reg_flag, u_reg_reset_core_flag) carry its assertion as well as its release to the register port on edges of that clock"
 modes = ["func"]
 
 # drivers and loads of the SDC

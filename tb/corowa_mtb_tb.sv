@@ -665,7 +665,7 @@ module corowa_mtb_tb;
       reg_reset_edges = 0;
     end
     if (reg_checks_on) begin
-      if (reg_reset_edges >= 2) begin
+      if (reg_reset_edges >= 4) begin
         if (reg_ack !== 1'b0)
           fail("reg_ack is not low during rst_reg_n");
       end else if (reg_reset_edges == 0) begin

@@ -102,9 +102,21 @@ module crossing_reset_tb;
     end
   end
 
-  // The port's flops sample each flag of the other domain's reset at their own clock's rising edge. A
-  // flag that changes at any other time can meet some of them inside their aperture, so each change
-  // must fall in the time step of a rising edge of that clock.
+  // The port's flops take their own domain's reset and each flag of the other domain's reset as data at
+  // their clock's rising edge. A reset that changes at any other time can meet some of them inside their
+  // aperture, so each change must fall in the time step of a rising edge of that clock.
+  always @(dut.u_reg_port.reg_reset) begin
+    if ($time > 0)
+      check($time == reg_rise, $sformatf("reg_reset went to %b off a clk_reg edge (last edge at %0d ps)",
+                                         dut.u_reg_port.reg_reset, reg_rise));
+  end
+
+  always @(dut.u_reg_port.core_reset) begin
+    if ($time > 0)
+      check($time == core_rise, $sformatf("core_reset went to %b off a clk_core edge (last edge at %0d ps)",
+                                          dut.u_reg_port.core_reset, core_rise));
+  end
+
   always @(dut.u_reg_port.core_in_reset) begin
     if ($time > 0)
       check($time == reg_rise, $sformatf("core_in_reset went to %b off a clk_reg edge (last edge at %0d ps)",

@@ -68,3 +68,41 @@ $(eval $(call large_bench,$(REVISION)/large,$(REVISION)/applied,$(REVISION)/rtl,
 .PHONY: throughput-large-eco
 throughput-large-eco: $(foreach test,$(LARGE_TESTS),$(REVISION)/large/$(test).log)
 	for log in $^; do scripts/bench_verdict.sh $$log || exit 1; done
+
+# One lane: the revision with every core's lane count at 1, on a tree of 1,024 leaves at L = 8. The
+# top instantiates mtb_core without parameters, so the copy's default of LANES is set to 1, and the
+# bench's limit becomes that of one lane. A pattern that no longer matches stops the build.
+ONE_LANE = $(REVISION)/one_lane
+ONE_LANE_CHUNKS = 2 4 6
+
+$(ONE_LANE)/applied: $(REVISION)/applied
+	rm -rf $(ONE_LANE)/rtl $(ONE_LANE)/tb
+	mkdir -p $(ONE_LANE)
+	cp -r $(REVISION)/rtl $(REVISION)/tb $(ONE_LANE)/
+	sed -i 's/^  parameter int LANES = 2$$/  parameter int LANES = 1/' $(ONE_LANE)/rtl/mtb_core.sv
+	grep -q '^  parameter int LANES = 1$$' $(ONE_LANE)/rtl/mtb_core.sv
+	sed -i 's/CYCLES_PER_PERMUTATION_GOAL = 36\.0;/CYCLES_PER_PERMUTATION_GOAL = 60.0;/' $(ONE_LANE)/tb/corowa_mtb_tb.sv
+	grep -q 'CYCLES_PER_PERMUTATION_GOAL = 60\.0;' $(ONE_LANE)/tb/corowa_mtb_tb.sv
+	touch $@
+
+$(ONE_LANE)/sim: $(ONE_LANE)/applied eco/one_lane_rate.sv
+	verilator $(LARGE_FLAGS) --top-module corowa_mtb_tb -Mdir $(ONE_LANE)/obj -o ../sim -y $(ONE_LANE)/rtl -y models \
+	  $(ONE_LANE)/rtl/goldilocks_pkg.sv $(ONE_LANE)/tb/poseidon2_ref_pkg.sv $(ONE_LANE)/tb/corowa_mtb_tb.sv \
+	  eco/one_lane_rate.sv > $(ONE_LANE)/build.log 2>&1
+
+$(ONE_LANE)/s%.log: $(ONE_LANE)/sim
+	$(PIN) $(ONE_LANE)/sim +test=workload +leaves_log=10 +chunk_log=$* > $@.new 2>&1 || true
+	mv $@.new $@
+
+# Every S is judged, also after a failing one. A run passes when the bench passes at 60 cycles on its
+# own figure and the block's done pulses give at most 60 cycles a permutation; a log without the
+# block's figure fails.
+.PHONY: one-lane-rate
+one-lane-rate: $(foreach chunk,$(ONE_LANE_CHUNKS),$(ONE_LANE)/s$(chunk).log)
+	status=0; \
+	for log in $^; do \
+	  grep -H -e '^RATE' -e '^FIGURE' $$log; \
+	  grep -q '^RATE block' $$log || { echo "one lane: $$log has no block figure" >&2; status=1; }; \
+	  scripts/bench_verdict.sh $$log || status=1; \
+	done; \
+	exit $$status

@@ -827,6 +827,37 @@ The one-lane requirement is a permutation every 60 cycles. The trees of 1,024 le
 miss it by 0.41 cycles at S = 2. The trees of 256 leaves, in which the start and end of the tree weigh more, miss
 it by 2.2 and 3.1 cycles. The reference model gives 58.4 and 58.7 (Reference model, Issue select model).
 
+``make one-lane-rate`` makes the same copy under ``build/revision/one_lane``, with the bench's limit set to 60
+cycles, and runs ``+test=workload +leaves_log=10`` at S = 2, 4 and 6 with ``eco/one_lane_rate.sv`` bound into the
+bench. That file takes the cycles a permutation over the middle half of the ``stat_perm_done`` pulses of each core
+and of the six cores together, and the run fails when the bench fails or the block's pulses give more than 60
+cycles. It is not run in CI. At commit aff9da5 it gave:
+
+=====  ==========================  =============  ===============  ======
+S      Cores, cycles/permutation   Block, pulses  Bench's figure   Result
+=====  ==========================  =============  ===============  ======
+2      358.65 to 362.08            60.00          60.41            FAIL
+4      356.86 to 359.80            59.76          59.84            PASS
+6      358.34 to 360.95            60.45          59.05            FAIL
+=====  ==========================  =============  ===============  ======
+
+The one-lane rate misses 60 cycles at S = 2 on the bench's figure and at S = 6 on the block's pulses, and meets it
+at S = 4 by 0.16 to 0.24 cycles. The cores take 1.5 to 3.1% longer than the reference model at the same S (352.1,
+351.6 and 350.1 cycles), and their lanes are busy 95.1 to 96.4% of the window against about 98% in the model (344
+cycles of lane work a permutation).
+
+The cause is the start of the external layer after a full round. The model starts it in the cycle in which the
+round's eighth result is written, 16 cycles after that S-box issued. The RTL writes the result into ``state_rf`` in
+cycle 16 and asks for the external layer in that cycle, as Internal round in the specification describes, so the
+layer reads the state in cycle 17. In a copy of the bench that reads core 0's engine at S = 6, every one of its
+4,608 full rounds took 17 cycles from the eighth issue to the external layer's grant. A one-lane footprint cannot
+issue 1, 4, 5 or 9 cycles after another, so how densely the lane fills depends on the offsets between the contexts,
+which this cycle shifts in every full round. A copy of the model that starts the external layer in cycle 17 gives
+359.7, 358.8 and 358.0 cycles at S = 2, 4 and 6, and takes the base rule from 344.8 to 360.4. The RTL also takes
+longer from a done pulse to the next start, mostly 6 or 7 cycles for a compression or a leaf's second chunk and 12
+or 13 for a new row, against the model's 2. With 7 cycles there the model moves by at most 1.3 cycles, and by at
+most 3.1 cycles, either way, together with the start in cycle 17.
+
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -46,10 +46,10 @@ set slvt_margin 40
 # scan: chains 0 to 3 run through the partitions in the netlist and end on the top's own flops
 set scan_enable scan_en
 # the first stage of each handshake synchronizer must feed its second stage alone, so it stays out
-# of scan rather than end or pass a chain; the plain stages behind each flag of the other domain's
-# reset belong to the reset synchronizers, which stay off the chains
-set scan_excluded {u_reg_port.u_request_sync.meta* u_reg_port.u_ack_sync.meta* u_core_reset_reg_flag.*
-  u_reg_reset_core_flag.*}
+# of scan rather than end or pass a chain; the plain stages behind each reset that reaches the
+# register port belong to the reset synchronizers, which stay off the chains
+set scan_excluded {u_reg_port.u_request_sync.meta* u_reg_port.u_ack_sync.meta* u_reg_reset_flag.*
+  u_core_reset_reg_flag.* u_reg_reset_core_flag.*}
 set scan_domains {clk_core {0 1 2 3 4 5 6} clk_reg {7}}
 set scan_edge west
 

@@ -74,7 +74,7 @@ reason = "written by the core side before it raises the acknowledge and held unt
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_reg_n"]
+from = ["rst_core_n"]
 to = ["u_core_reset_sync.*"]
 reason = "the core reset into its own domain's synchronizer, which clears at once and releases after two edges of clk_core; the reset pipeline's plain stages carry both to the domain's flops"
 modes = ["func"]

@@ -35,10 +35,10 @@ repairs slew, capacitance and setup, and legalizes. In the partition it first pu
 which the repairs keep, since sign-off wants a buffer at each port that switches and the repairs had taken out
 those of ``in_valid`` and ``node_ready``; the outputs leave through the inverter behind each flop. At the top,
 where buffers on every input before placement overflowed the west end's exit, a buffer goes behind each input
-that still reaches logic once the placement repairs are done, placed by its port and kept from then on (210
-buffers). Every stage logs to ``STAGE.log`` beside its results. Up to placement the SS corner alone
-is loaded, with ideal clocks; from the clock tree on, the slow (SS) and fast (FF) corners are loaded together,
-so that each repair sees both.
+that still reaches logic once the placement repairs are done, placed by its port and kept from then on (213
+buffers on the top of commit b94def4). Every stage logs to ``STAGE.log`` beside its results. Up to placement the
+SS corner alone is loaded, with ideal clocks; from the clock tree on, the slow (SS) and fast (FF) corners are
+loaded together, so that each repair sees both.
 
 Running
 -------
@@ -498,33 +498,36 @@ failing endpoints over all paths, and the worst slack and failing endpoints of e
 (``boundary_hold_wns``, ``boundary_hold_violations``). ``unannotated_nets`` counts the nets that drive a load
 and miss some or all of their parasitics, ``unmatched_constraints`` the SDC's names that match nothing.
 
-Results of ``make check-flat`` on the final layouts of commit 829e445, worst slack in ps, beside the level's own
-check (the top with the partition's view, and the partition alone, from ``scripts/check_flow.py``):
+Results of ``make check-flat`` on the final layouts of the partition of commit 829e445 and the top of commit
+b94def4, worst slack in ps, beside the level's own check (the top with the partition's view, and the partition
+alone, from ``scripts/check_flow.py``):
 
 =========================  ===========  ===========  ===========  ===========
 Figure                     func SS      func FF      shift SS     shift FF
 =========================  ===========  ===========  ===========  ===========
-setup, all paths           +18.75       +191.55      +242.66      +582.24
-setup, ports               +30.58       +191.55      +889.55      +893.85
-setup, boundary            +58.49       +445.10      +5,335.20    +5,649.86
-setup, partition           +18.75       +299.13      +9,109.75    +9,390.13
-setup, top                 +23.18       +411.47      +242.66      +582.24
+setup, all paths           +13.33       +215.82      +237.88      +554.34
+setup, ports               +45.39       +215.82      +889.58      +894.19
+setup, boundary            +31.60       +414.04      +5,328.98    +5,644.42
+setup, partition           +18.81       +299.12      +9,109.80    +9,390.12
+setup, top                 +13.33       +399.82      +237.88      +554.34
 setup TNS                  0            0            0            0
-hold, all paths            +18.67       +6.18        +18.67       +6.18
-hold, ports                +23.91       +6.18        +23.91       +6.18
-hold, boundary             +69.13       +21.63       +69.13       +21.63
+hold, all paths            +18.67       +6.37        +18.67       +6.37
+hold, ports                +23.99       +6.37        +23.99       +6.37
+hold, boundary             +88.74       +34.88       +88.74       +34.88
 hold, partition            +18.67       +6.52        +18.67       +6.52
-top with the view, setup   +23.18       +191.66      +242.66      +582.24
-top with the view, hold    +23.84       +6.15        +23.84       +6.15
+top with the view, setup   +13.33       +215.49      +237.88      +554.34
+top with the view, hold    +18.80       +6.41        +18.80       +6.41
 partition alone, setup     +18.73       +288.25      +5,680.00    +5,835.52
 partition alone, hold      +18.67       +6.52        +18.67       +6.52
 =========================  ===========  ===========  ===========  ===========
 
 Hold inside a partition reads the same flat as alone, to the hundredth of a ps, at both corners; the 4 to
-6 ps that the hold margin was set for did not appear on these layouts. The worst setup path flat lies inside
-``u_core2``'s lanes (``u_engine.u_issue.select_a[3]`` to ``g_lane[1].u_lane.group_sum_q[3][58]``), and the
-worst hold path flat is the port ``reg_wdata`` into the register port at FF. Every class meets in both modes
-at both corners, and ``unannotated_nets`` and ``unmatched_constraints`` are 0.
+6 ps that the hold margin was set for did not appear on these layouts. The worst setup path flat is between
+top registers (``u_arbiter.head_level[2]`` to ``u_merger.job_right[184]``, +13.33 at SS, as in the top's own
+check), and the worst inside a partition ends at ``g_lane[1].u_lane.group_sum_q[3][58]`` (+18.81 in
+``u_core0``, ``u_core3`` and ``u_core5``). The worst hold path flat is the port ``reg_wdata`` into the register
+port at FF. Every class meets in both modes at both corners, and ``unannotated_nets`` and
+``unmatched_constraints`` are 0.
 
 Four nets read without parasitics on their top part: ``u_core5``'s ``scan_out[0]`` to ``scan_out[3]`` to their
 buffers at the top. The top's SPEF names them ``scan_out[0]`` to ``scan_out[3]``, which in its netlist are the
@@ -550,17 +553,17 @@ top alone the partition's side is its clock pin's arrival plus the view's shorte
 paths, which span the whole partition, so that figure is only a bound. The memories' lead is the mean of their
 partition's registers less the arrival at their clock pin.
 
-On the final layouts of commit 829e445 (``make check-flat`` in the main build):
+On the final layouts of the partition of commit 829e445 and the top of commit b94def4 (``make check-flat``):
 
 ====================  ===========================  =====================  ===========================
 Clock insertion (ps)  mtb_core SS / FF             corowa_mtb SS / FF     flat SS / FF
 ====================  ===========================  =====================  ===========================
 clk_core registers    11,295                       12,542                 80,312
-clk_core min          171.6 / 114.0                582.5 / 416.6          574.6 / 416.5
-clk_core max          183.5 / 123.7                604.1 / 441.6          610.3 / 441.7
-clk_core mean         176.1 / 118.4                592.7 / 427.9          590.1 / 427.3
-clk_core skew         11.9 / 9.7                   21.6 / 25.0            35.7 / 25.2
-clk_reg mean, skew    (none)                       88.0, 2.0 / 56.1, 2.7  88.0, 2.0 / 56.1, 2.7
+clk_core min          171.6 / 114.0                581.8 / 420.5          569.6 / 420.0
+clk_core max          183.5 / 123.7                599.6 / 441.0          603.8 / 444.2
+clk_core mean         176.1 / 118.4                591.3 / 434.2          585.4 / 431.2
+clk_core skew         11.9 / 9.7                   17.8 / 20.5            34.2 / 24.2
+clk_reg mean, skew    (none)                       82.8, 0.8 / 53.0, 1.1  82.8, 0.8 / 53.0, 1.1
 memory lead           55.4 to 57.1 / 38.3 to 39.6                         55.3 to 57.1 / 38.3 to 39.6
 ====================  ===========================  =====================  ===========================
 
@@ -572,19 +575,20 @@ c235917 the 15 ps skew bound made the tree 32 ps longer at SS than a bound of 30
 ==========  ======================  ======================  ======================
 Partition   offset SS / FF (ps)     tap skew SS / FF        on a path SS / FF
 ==========  ======================  ======================  ======================
-u_core0     +1.8 / +1.5             9.4 / 10.2              7.7 / 8.9
-u_core1     +9.8 / +7.6             21.0 / 18.6             19.7 / 17.7
-u_core2     -0.9 / +2.0             12.2 / 10.8             10.5 / 9.1
-u_core3     -4.8 / -0.1             12.7 / 8.8              10.4 / 6.3
-u_core4     -11.0 / -2.7            17.5 / 8.9              16.2 / 7.5
-u_core5     -4.0 / +1.9             11.4 / 9.3              11.1 / 8.3
+u_core0     +1.0 / +4.9             8.6 / 13.2              7.8 / 12.2
+u_core1     -5.0 / -5.9             13.1 / 13.0             12.1 / 11.6
+u_core2     -9.2 / -1.5             14.7 / 9.1              13.5 / 8.1
+u_core3     -16.1 / -5.4            23.4 / 14.8             22.8 / 13.2
+u_core4     -8.3 / -2.1             16.1 / 13.1             15.0 / 9.9
+u_core5     -3.8 / +5.2             12.0 / 14.8             10.0 / 13.6
 ==========  ======================  ======================  ======================
 
-Flat, every tap is within the 30 ps of the specification, and ``u_core1``'s is the widest (21.0 ps at SS,
-18.6 ps at FF). At the top alone, where the partition's side spans its whole tree, the bound reads 13.0 to
-28.6 ps. A partition's own port registers lie within 5.1 ps of one another. On the routed layout, before the
-tap stage, the top's registers at a tap spread over 8 to 43 ps, and the stage sets each partition's clock pin
-to the middle of them (``build/corowa_mtb/eco.log``).
+Flat, every tap is within the 30 ps of the specification, and ``u_core3``'s is the widest (23.4 ps at SS,
+14.8 ps at FF, as wide as ``u_core5``'s there). At the top alone, where the partition's side spans its whole
+tree, the bound reads 14.2 to 31.9 ps, and only ``u_core3``'s at SS exceeds 30 ps. A partition's own port
+registers lie within 5.1 ps of one another. On the routed layout, before the tap stage, the top's registers at a
+tap spread over 5 to 15 ps, and the stage sets each partition's clock pin to the middle of them
+(``build/corowa_mtb/eco.log``).
 
 Floorplan figures
 -----------------
@@ -597,24 +601,24 @@ row utilization is their area over the rows less the taps, as the floorplan chec
 those between two blocks that face each other with no block between them, and at the top also from the last
 partition to the outline.
 
-On the final layouts of commit 829e445:
+On the final layouts of the partition of commit 829e445 and the top of commit b94def4:
 
 =============================  ======================  ======================
 Figure                         mtb_core                corowa_mtb
 =============================  ======================  ======================
-standard cells                 91,160                  63,102
-standard cell area             12,763.2 um2            9,643.7 um2
-core box less blocks           19,954.5 um2            81,975.0 um2
-utilization                    64.0%                   11.8%
-row utilization                67.2%                   13.4%
+standard cells                 91,160                  64,006
+standard cell area             12,763.2 um2            9,715.6 um2
+core box less blocks           19,954.5 um2            81,974.8 um2
+utilization                    64.0%                   11.9%
+row utilization                67.2%                   13.5%
 gaps between blocks            0.576 um (stacked       9.966 to 10.014 um
                                memories) to 162.4 um   (channels, and after
                                (columns)               u_core5 to the outline)
-SLVT share                     19.7%                   7.2%
+SLVT share                     19.7%                   7.7%
 =============================  ======================  ======================
 
 The SLVT shares agree with ``final_checks.txt``. Over the whole block, six partitions and the top, 18.4% of
-610,062 cells are SLVT. The top's utilization counts the channels, halos and strip over the partitions, where
+610,966 cells are SLVT. The top's utilization counts the channels, halos and strip over the partitions, where
 no rows stand.
 
 Check
@@ -713,56 +717,57 @@ four-state reset simulation on the revised partition's netlist. The revised part
 Results
 -------
 
-Both levels of the RTL of commit 829e445 routed at full size (``make gds-mtb_core``, ``make gds-corowa_mtb``,
-``make check-flat`` and the flow checks of ``scripts/check_flow.py``), with every check passing and both final
-netlists proved equal to the RTL (``make equivalence-mtb_core equivalence-corowa_mtb``). Slacks are on extracted
-parasitics, in ps, with the SDC's derates.
+The partition of commit 829e445 and the top of commit b94def4 routed at full size (``make gds-mtb_core``,
+``make gds-corowa_mtb``, ``make check-flat`` and the flow checks of ``scripts/check_flow.py``), with every check
+passing and both final netlists proved equal to the RTL (``make equivalence-mtb_core equivalence-corowa_mtb``).
+Slacks are on extracted parasitics, in ps, with the SDC's derates.
 
 =============================  ======================  ======================
 Figure                         mtb_core                corowa_mtb
 =============================  ======================  ======================
 outline                        195.858 x 119.880 um    1,315.170 x 170.100 um
-cells synthesized              82,221                  43,221
-cells routed                   91,160                  63,102
-standard cell area             12,763 um2              9,644 um2
-utilization of the free rows   67.2%                   13.4%
-SLVT share                     19.7%                   7.2%
-setup at SS, func              +18.7                   +23.2
-hold at FF, func               +6.5                    +6.2
-setup at SS, shift             +5,680                  +243
+cells synthesized              82,221                  43,221 (commit 829e445)
+cells routed                   91,160                  64,006
+standard cell area             12,763 um2              9,716 um2
+utilization of the free rows   67.2%                   13.5%
+SLVT share                     19.7%                   7.7%
+setup at SS, func              +18.7                   +13.3
+hold at FF, func               +6.5                    +6.4
+setup at SS, shift             +5,680                  +238
 TNS                            0                       0
 global-route overflow          0                       0
 router markers after fill      0                       0
 unrouted nets                  0                       0
-clock insertion at SS, FF      176, 118                593, 428
-hold buffers in the netlist    823                     6,252
+clock insertion at SS, FF      176, 118                591, 434
+hold buffers in the netlist    823                     6,921
 equivalence to the RTL         proved                  proved
 =============================  ======================  ======================
 
 Cells routed exclude fill and taps; the top's area excludes the partitions. The top's utilization counts the
 strip and channels, where little logic stands. Over the whole block, six partitions and the top, 18.4% of
-610,062 cells are SLVT. The synthesized counts are the sign-off's (eighth run of the partition, sixth of the top),
-which leave buffers and ties aside. The hold buffers are the instances that hold repair added, counted in the final
-netlists.
+610,966 cells are SLVT. The synthesized counts are the sign-off's (eighth run of the partition, sixth of the top,
+both on the RTL of commit 829e445), which leave buffers and ties aside. The hold buffers are the instances that
+hold repair added, counted in the final netlists.
 
 The memories lead the partition's registers' mean by 38 to 40 ps at FF and 55 to 57 ps at SS (Clock report).
 
 At the top the spine and merge registers at each tap and the partition's port registers arrive within 30 ps,
 measured flat after the tap stage; the figures are those of the Clock report section above. A positive offset
-is a partition whose port registers are later than the tap's registers. On the layouts of commit 829e445 the tap
-stage resized the six leaf buffers that feed the partitions' clock pins and added one buffer in front of
-``u_core0``'s pin and one in front of ``u_core1``'s, which brought the widest tap at the top alone from 46.0 to
-25.7 ps at SS (``flow/eco.tcl``, ``build/corowa_mtb/eco.log``; the method's records are in
-``runs/corowa_mtb-clock-taps.rst`` and ``runs/corowa_mtb-exit-taps.rst``).
+is a partition whose port registers are later than the tap's registers. On the top of commit b94def4 the tap
+stage added one buffer in front of ``u_core1``'s pin and resized the leaf buffers that feed the pins of
+``u_core1``, ``u_core3`` and ``u_core5``, which brought the widest tap at the top alone from 20.0 to 18.7 ps at
+SS, while ``u_core5``'s went from 16.9 to 18.5 ps at FF (``flow/eco.tcl``, ``build/corowa_mtb/eco.log``; the
+method's records are in ``runs/corowa_mtb-clock-taps.rst`` and ``runs/corowa_mtb-exit-taps.rst``).
 After the taps' edits the same stage takes hold buffers off the port paths that are under 30 ps at SS, while the
-hold slack through each buffer less its delay at FF stays at 20 ps, and on these layouts it took 118 off. On the
+hold slack through each buffer less its delay at FF stays at 20 ps, and on this layout it took 1 off. On the
 layouts of commit c235917 the earlier stages' hold rounds had left the row inputs 40 to 75 ps of hold at FF, and
 sign-off read input port paths 7 to 16 ps worse than the flow's extraction (``runs/corowa_mtb-grid-ports.rst``).
 
-Flat timing in the functional mode at SS, on the layouts of commit 829e445, meets inside the partitions (+18.75),
-between top registers (+23.18), across the partitions' pins (+58.49) and on the ports (+30.58); hold flat is
-+18.67 at SS and +6.18 at FF (see Flat timing). The top alone takes ``u_merger.entry_digest[5511]`` at SS and
-``u_merger.entry_pair[10]`` at FF as the reference register of ``clk_core``, and flat timing takes the same.
+Flat timing in the functional mode at SS, on the partition of commit 829e445 and the top of commit b94def4,
+meets inside the partitions (+18.81), between top registers (+13.33), across the partitions' pins (+31.60) and on
+the ports (+45.39); hold flat is +18.67 at SS and +6.37 at FF (see Flat timing). The top alone takes
+``u_merger.entry_digest[5449]`` at SS and ``g_spine[5].u_stage.perm_done_out[5]`` at FF as the reference
+register of ``clk_core``, and flat timing takes the same.
 
 On the layouts of commit c4d8aa7, ``node_data[24]`` read +25.74 flat at SS, against -26.62 with a partition's
 register as the reference, +1.61 with the top's register and the router's own timing of outputs, +25.72 in the

@@ -9,8 +9,8 @@ behaviour at the ports is specified in the interface page, and the layout flow i
 .. image:: corowa_mtb.png
    :width: 800
 
-Unless another source is named, layout figures on this page are read from the top's final DEF of commit 829e445,
-the layout that the top's sixth whole sign-off judged. The partition's width is held at 195.858 um (run record
+Unless another source is named, layout figures on this page are read from the top's final DEF of commit b94def4,
+which holds the partition's layout of commit 829e445. The partition's width is held at 195.858 um (run record
 "Outline frozen at RTL freeze"), so the outline is that of RTL freeze.
 
 Outline
@@ -78,9 +78,9 @@ the block, and the block divides none. The clock inputs are timed as driven by a
 (``constraints/corowa_mtb.common.sdc``).
 
 The port budgets count from the mean arrival of the clock at the block's own registers, not from the clock pin.
-From ``clk_core`` the block's tree reaches the top's registers 592.7 ps later at SS and 427.9 ps later at FF on
-their mean (582.5 to 604.1 ps and 416.6 to 441.6 ps), and ``clk_reg`` reaches its registers 88.0 ps and 56.1 ps
-later (flow document, Clock report, top's layout of commit 829e445). The chip's tree must therefore feed
+From ``clk_core`` the block's tree reaches the top's registers 591.3 ps later at SS and 434.2 ps later at FF on
+their mean (581.8 to 599.6 ps and 420.5 to 441.0 ps), and ``clk_reg`` reaches its registers 82.8 ps and 53.0 ps
+later (flow document, Clock report, top's layout of commit b94def4). The chip's tree must therefore feed
 ``clk_core`` that much earlier than the
 registers that face the row and node streams, in the same way as the top feeds its partitions. The Liberty views
 carry the insertion of the delivered layout, which supersedes these figures.
@@ -135,6 +135,8 @@ corowa_mtb     2.0%   1.81% / 1.80%       corowa_mtb, sixth whole sign-off
 mtb_core       1.0%   0.68%               mtb_core, eighth whole sign-off
 =============  =====  ==================  ================================================
 
+Both runs were made on the layouts of commit 829e445.
+
 The top's figure is the drop from its M9 pins, with each partition drawing the 69.3 mW of its own run: 1.81% and
 1.80% at the top's own cells (the west end's east edge). At the partitions' supply terminals the top's fifth whole
 sign-off, on the top's layout of commit fc9a261, read 0.91 to 0.99%, to which the partition's own 0.68% adds.
@@ -184,8 +186,9 @@ scan           scan_in[7], scan_out[7]           clk_reg   1.6 ns           1.6 
 
 In shift mode every port has 4.0 ns of the 10 ns period (40%), on the clock of the logic behind it. The node
 outputs are timed into 10 fF, so the chip must buffer them near the block before the long route to the proof
-memory. In the top's sixth whole sign-off the inputs meet setup at SS by 28.0 ps or more (``row_data[26]``) and
-the outputs by 75.3 ps or more; hold at FF is met by 5.9 ps (``reg_wdata[15]`` into the register port).
+memory. In the top's sixth whole sign-off, on the layout of commit 829e445, the inputs meet setup at SS by 28.0 ps
+or more (``row_data[26]``) and the outputs by 75.3 ps or more; hold at FF is met by 5.9 ps (``reg_wdata[15]`` into
+the register port).
 
 Hand-off views
 --------------
@@ -255,5 +258,6 @@ Open items
 
 The base revision passed its whole sign-off at both levels in one build folder (the partition's eighth run and the
 top's sixth, on the layouts of commit 829e445), but not yet from a clean checkout's ``make signoff``, and the
-revised revision has had no whole run. The open items, each with its figure and cause, are listed under Open items
-in the README and in the sign-off's pending list (``signoff/pending``), and this page does not repeat them.
+revised revision has had no whole run. The top laid out again on commit b94def4 has had no whole sign-off. The
+open items, each with its figure and cause, are listed under Open items in the README and in the sign-off's
+pending list (``signoff/pending``), and this page does not repeat them.

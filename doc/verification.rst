@@ -470,18 +470,19 @@ The layout swaps every flop for the SDFH scan flop of the same size after the fl
 by location after the first global placement. The SDFH has only the QN output, so every flop inverts the data
 that it shifts, and the repairs after placement add buffers and inverters on the links. ``make scan-mtb_core``
 and ``make scan-corowa_mtb`` check the chains of each level's final netlist. At the top, the partition's final
-netlist is simulated in all six places, about 600,000 cells.
+netlist is simulated in all six places, about 600,000 cells. On the partition of commit 829e445 and the top of
+commit b94def4 the chains are:
 
 ==========  =======  ========  ===================================================  ======  ============
 Level       Chains   Clock     Path                                                 Flops   Output
 ==========  =======  ========  ===================================================  ======  ============
-mtb_core    0, 1, 2  clk_core  ``scan_in[k]`` to ``scan_out[k]``                    2,821   inverted
-mtb_core    3        clk_core  ``scan_in[3]`` to ``scan_out[3]``                    2,820   not inverted
-corowa_mtb  0, 1, 2  clk_core  ``u_core0`` to ``u_core5``, then 1,791 of the top's  18,717  inverted
-corowa_mtb  3        clk_core  ``u_core0`` to ``u_core5``, then 1,791 of the top's  18,711  inverted
-corowa_mtb  4, 5     clk_core  the top's own flops                                  1,791   inverted
-corowa_mtb  6        clk_core  the top's own flops                                  1,790   not inverted
-corowa_mtb  7        clk_reg   the top's own flops                                  81      inverted
+mtb_core    0, 1, 2  clk_core  ``scan_in[k]`` to ``scan_out[k]``                    2,824   not inverted
+mtb_core    3        clk_core  ``scan_in[3]`` to ``scan_out[3]``                    2,823   inverted
+corowa_mtb  0, 1, 2  clk_core  ``u_core0`` to ``u_core5``, then 1,791 of the top's  18,735  inverted
+corowa_mtb  3        clk_core  ``u_core0`` to ``u_core5``, then 1,791 of the top's  18,729  inverted
+corowa_mtb  4        clk_core  the top's own flops                                  1,791   inverted
+corowa_mtb  5, 6     clk_core  the top's own flops                                  1,790   not inverted
+corowa_mtb  7        clk_reg   the top's own flops                                  82      not inverted
 ==========  =======  ========  ===================================================  ======  ============
 
 The output column tells whether ``scan_out`` gives the complement of the bit shifted in, from the number of

@@ -35,7 +35,7 @@ repairs slew, capacitance and setup, and legalizes. In the partition it first pu
 which the repairs keep, since sign-off wants a buffer at each port that switches and the repairs had taken out
 those of ``in_valid`` and ``node_ready``; the outputs leave through the inverter behind each flop. At the top,
 where buffers on every input before placement overflowed the west end's exit, a buffer goes behind each input
-that still reaches logic once the placement repairs are done, placed by its port and kept from then on (213
+that still reaches logic once the placement repairs are done, placed by its port and kept from then on (212
 buffers on the top of commit b94def4). Every stage logs to ``STAGE.log`` beside its results. Up to placement the
 SS corner alone is loaded, with ideal clocks; from the clock tree on, the slow (SS) and fast (FF) corners are
 loaded together, so that each repair sees both.
@@ -505,29 +505,31 @@ alone, from ``scripts/check_flow.py``):
 =========================  ===========  ===========  ===========  ===========
 Figure                     func SS      func FF      shift SS     shift FF
 =========================  ===========  ===========  ===========  ===========
-setup, all paths           +13.33       +215.82      +237.88      +554.34
-setup, ports               +45.39       +215.82      +889.58      +894.19
-setup, boundary            +31.60       +414.04      +5,328.98    +5,644.42
-setup, partition           +18.81       +299.12      +9,109.80    +9,390.12
-setup, top                 +13.33       +399.82      +237.88      +554.34
+setup, all paths           +2.53        +192.94      +237.45      +574.96
+setup, ports               +30.44       +192.94      +888.97      +893.79
+setup, boundary            +28.71       +430.62      +5,308.84    +5,642.41
+setup, partition           +18.81       +299.13      +9,109.81    +9,390.13
+setup, top                 +2.53        +404.24      +237.45      +574.96
 setup TNS                  0            0            0            0
-hold, all paths            +18.67       +6.37        +18.67       +6.37
-hold, ports                +23.99       +6.37        +23.99       +6.37
-hold, boundary             +88.74       +34.88       +88.74       +34.88
+hold, all paths            +18.67       +6.26        +18.67       +6.26
+hold, ports                +24.99       +6.75        +24.99       +6.75
+hold, boundary             +97.81       +34.76       +97.81       +34.76
 hold, partition            +18.67       +6.52        +18.67       +6.52
-top with the view, setup   +13.33       +215.49      +237.88      +554.34
-top with the view, hold    +18.80       +6.41        +18.80       +6.41
+top with the view, setup   +2.53        +192.56      +237.45      +574.96
+top with the view, hold    +19.68       +6.26        +19.68       +6.26
 partition alone, setup     +18.73       +288.25      +5,680.00    +5,835.52
 partition alone, hold      +18.67       +6.52        +18.67       +6.52
 =========================  ===========  ===========  ===========  ===========
 
 Hold inside a partition reads the same flat as alone, to the hundredth of a ps, at both corners; the 4 to
 6 ps that the hold margin was set for did not appear on these layouts. The worst setup path flat is between
-top registers (``u_arbiter.head_level[2]`` to ``u_merger.job_right[184]``, +13.33 at SS, as in the top's own
-check), and the worst inside a partition ends at ``g_lane[1].u_lane.group_sum_q[3][58]`` (+18.81 in
-``u_core0``, ``u_core3`` and ``u_core5``). The worst hold path flat is the port ``reg_wdata`` into the register
-port at FF. Every class meets in both modes at both corners, and ``unannotated_nets`` and
-``unmatched_constraints`` are 0.
+top registers in the row distributor (``u_distributor.job_credit[13]`` to
+``u_distributor.job_slot_next[10]``, +2.53 at SS, as in the top's own check), and the worst inside a partition
+ends at ``g_lane[1].u_lane.group_sum_q[3][58]`` (+18.81 in ``u_core0`` and ``u_core2`` to ``u_core4``, +18.82 in
+the other two). The worst hold path flat is also between top registers, the scan link from
+``u_arbiter.g_stage[2].g_inner.u_stage.u_core_buffer.head_data[42]`` to ``head_data[41]`` at FF (+6.26), followed
+by the port ``reg_wdata`` into the register port (+6.75). Every class meets in both modes at both corners, and
+``unannotated_nets`` and ``unmatched_constraints`` are 0.
 
 Four nets read without parasitics on their top part: ``u_core5``'s ``scan_out[0]`` to ``scan_out[3]`` to their
 buffers at the top. The top's SPEF names them ``scan_out[0]`` to ``scan_out[3]``, which in its netlist are the
@@ -559,11 +561,11 @@ On the final layouts of the partition of commit 829e445 and the top of commit b9
 Clock insertion (ps)  mtb_core SS / FF             corowa_mtb SS / FF     flat SS / FF
 ====================  ===========================  =====================  ===========================
 clk_core registers    11,295                       12,542                 80,312
-clk_core min          171.6 / 114.0                581.8 / 420.5          569.6 / 420.0
-clk_core max          183.5 / 123.7                599.6 / 441.0          603.8 / 444.2
-clk_core mean         176.1 / 118.4                591.3 / 434.2          585.4 / 431.2
-clk_core skew         11.9 / 9.7                   17.8 / 20.5            34.2 / 24.2
-clk_reg mean, skew    (none)                       82.8, 0.8 / 53.0, 1.1  82.8, 0.8 / 53.0, 1.1
+clk_core min          171.6 / 114.0                602.7 / 431.2          602.7 / 431.2
+clk_core max          183.5 / 123.7                651.8 / 480.0          651.8 / 480.0
+clk_core mean         176.1 / 118.4                628.5 / 457.8          624.9 / 454.5
+clk_core skew         11.9 / 9.7                   49.2 / 48.8            49.2 / 48.8
+clk_reg mean, skew    (none)                       81.8, 2.0 / 52.5, 1.6  81.8, 2.0 / 52.5, 1.6
 memory lead           55.4 to 57.1 / 38.3 to 39.6                         55.3 to 57.1 / 38.3 to 39.6
 ====================  ===========================  =====================  ===========================
 
@@ -575,20 +577,20 @@ c235917 the 15 ps skew bound made the tree 32 ps longer at SS than a bound of 30
 ==========  ======================  ======================  ======================
 Partition   offset SS / FF (ps)     tap skew SS / FF        on a path SS / FF
 ==========  ======================  ======================  ======================
-u_core0     +1.0 / +4.9             8.6 / 13.2              7.8 / 12.2
-u_core1     -5.0 / -5.9             13.1 / 13.0             12.1 / 11.6
-u_core2     -9.2 / -1.5             14.7 / 9.1              13.5 / 8.1
-u_core3     -16.1 / -5.4            23.4 / 14.8             22.8 / 13.2
-u_core4     -8.3 / -2.1             16.1 / 13.1             15.0 / 9.9
-u_core5     -3.8 / +5.2             12.0 / 14.8             10.0 / 13.6
+u_core0     -5.4 / -3.8             17.8 / 17.2             15.8 / 15.3
+u_core1     -8.7 / -7.0             20.0 / 18.3             19.8 / 18.0
+u_core2     -2.2 / +2.7             23.1 / 23.8             21.4 / 23.0
+u_core3     -1.6 / +2.9             29.5 / 24.2             27.7 / 22.3
+u_core4     +8.2 / +6.3             23.3 / 23.1             20.9 / 20.6
+u_core5     +10.3 / +9.7            21.8 / 20.6             19.5 / 18.1
 ==========  ======================  ======================  ======================
 
-Flat, every tap is within the 30 ps of the specification, and ``u_core3``'s is the widest (23.4 ps at SS,
-14.8 ps at FF, as wide as ``u_core5``'s there). At the top alone, where the partition's side spans its whole
-tree, the bound reads 14.2 to 31.9 ps, and only ``u_core3``'s at SS exceeds 30 ps. A partition's own port
-registers lie within 5.1 ps of one another. On the routed layout, before the tap stage, the top's registers at a
-tap spread over 5 to 15 ps, and the stage sets each partition's clock pin to the middle of them
-(``build/corowa_mtb/eco.log``).
+Flat, every tap is within the 30 ps of the specification, and ``u_core3``'s is the widest at both corners
+(29.5 ps at SS, 0.5 ps inside the bound, and 24.2 ps at FF). At the top alone, where the partition's side spans
+its whole tree, the bound reads 22.1 to 37.9 ps, and at SS those of ``u_core2``, ``u_core3`` and ``u_core4``
+exceed 30 ps (30.7, 37.9 and 30.8 ps). A partition's own port registers lie within 5.1 ps of one another. On the
+routed layout, before the tap stage, the top's registers at a tap spread over 18 to 33 ps, and the stage sets
+each partition's clock pin to the middle of them (``build/corowa_mtb/eco.log``).
 
 Floorplan figures
 -----------------
@@ -606,19 +608,19 @@ On the final layouts of the partition of commit 829e445 and the top of commit b9
 =============================  ======================  ======================
 Figure                         mtb_core                corowa_mtb
 =============================  ======================  ======================
-standard cells                 91,160                  64,006
-standard cell area             12,763.2 um2            9,715.6 um2
+standard cells                 91,160                  64,190
+standard cell area             12,763.2 um2            9,999.4 um2
 core box less blocks           19,954.5 um2            81,974.8 um2
-utilization                    64.0%                   11.9%
-row utilization                67.2%                   13.5%
+utilization                    64.0%                   12.2%
+row utilization                67.2%                   13.9%
 gaps between blocks            0.576 um (stacked       9.966 to 10.014 um
                                memories) to 162.4 um   (channels, and after
                                (columns)               u_core5 to the outline)
-SLVT share                     19.7%                   7.7%
+SLVT share                     19.7%                   8.4%
 =============================  ======================  ======================
 
-The SLVT shares agree with ``final_checks.txt``. Over the whole block, six partitions and the top, 18.4% of
-610,966 cells are SLVT. The top's utilization counts the channels, halos and strip over the partitions, where
+The SLVT shares agree with ``final_checks.txt``. Over the whole block, six partitions and the top, 18.5% of
+611,150 cells are SLVT. The top's utilization counts the channels, halos and strip over the partitions, where
 no rows stand.
 
 Check
@@ -727,25 +729,25 @@ Figure                         mtb_core                corowa_mtb
 =============================  ======================  ======================
 outline                        195.858 x 119.880 um    1,315.170 x 170.100 um
 cells synthesized              82,221                  43,221 (commit 829e445)
-cells routed                   91,160                  64,006
-standard cell area             12,763 um2              9,716 um2
-utilization of the free rows   67.2%                   13.5%
-SLVT share                     19.7%                   7.7%
-setup at SS, func              +18.7                   +13.3
-hold at FF, func               +6.5                    +6.4
-setup at SS, shift             +5,680                  +238
+cells routed                   91,160                  64,190
+standard cell area             12,763 um2              9,999 um2
+utilization of the free rows   67.2%                   13.9%
+SLVT share                     19.7%                   8.4%
+setup at SS, func              +18.7                   +2.5
+hold at FF, func               +6.5                    +6.3
+setup at SS, shift             +5,680                  +237
 TNS                            0                       0
 global-route overflow          0                       0
 router markers after fill      0                       0
 unrouted nets                  0                       0
-clock insertion at SS, FF      176, 118                591, 434
-hold buffers in the netlist    823                     6,921
+clock insertion at SS, FF      176, 118                628, 458
+hold buffers in the netlist    823                     6,877
 equivalence to the RTL         proved                  proved
 =============================  ======================  ======================
 
 Cells routed exclude fill and taps; the top's area excludes the partitions. The top's utilization counts the
-strip and channels, where little logic stands. Over the whole block, six partitions and the top, 18.4% of
-610,966 cells are SLVT. The synthesized counts are the sign-off's (eighth run of the partition, sixth of the top,
+strip and channels, where little logic stands. Over the whole block, six partitions and the top, 18.5% of
+611,150 cells are SLVT. The synthesized counts are the sign-off's (eighth run of the partition, sixth of the top,
 both on the RTL of commit 829e445), which leave buffers and ties aside. The hold buffers are the instances that
 hold repair added, counted in the final netlists.
 
@@ -754,19 +756,21 @@ The memories lead the partition's registers' mean by 38 to 40 ps at FF and 55 to
 At the top the spine and merge registers at each tap and the partition's port registers arrive within 30 ps,
 measured flat after the tap stage; the figures are those of the Clock report section above. A positive offset
 is a partition whose port registers are later than the tap's registers. On the top of commit b94def4 the tap
-stage added one buffer in front of ``u_core1``'s pin and resized the leaf buffers that feed the pins of
-``u_core1``, ``u_core3`` and ``u_core5``, which brought the widest tap at the top alone from 20.0 to 18.7 ps at
-SS, while ``u_core5``'s went from 16.9 to 18.5 ps at FF (``flow/eco.tcl``, ``build/corowa_mtb/eco.log``; the
-method's records are in ``runs/corowa_mtb-clock-taps.rst`` and ``runs/corowa_mtb-exit-taps.rst``).
+stage added a buffer in front of the pins of ``u_core0``, ``u_core1``, ``u_core4`` and ``u_core5`` and resized
+the leaf buffers that feed the pins of ``u_core1`` to ``u_core5``, which brought the widest tap at the top alone
+from 40.7 ps (``u_core4``) to 24.4 ps (``u_core3``) at SS and from 31.0 to 27.0 ps at FF, where ``u_core2``'s
+went from 23.8 to 27.0 ps (``flow/eco.tcl``, ``build/corowa_mtb/eco.log``; the method's records are in
+``runs/corowa_mtb-clock-taps.rst`` and ``runs/corowa_mtb-exit-taps.rst``).
 After the taps' edits the same stage takes hold buffers off the port paths that are under 30 ps at SS, while the
-hold slack through each buffer less its delay at FF stays at 20 ps, and on this layout it took 1 off. On the
-layouts of commit c235917 the earlier stages' hold rounds had left the row inputs 40 to 75 ps of hold at FF, and
-sign-off read input port paths 7 to 16 ps worse than the flow's extraction (``runs/corowa_mtb-grid-ports.rst``).
+hold slack through each buffer less its delay at FF stays at 20 ps, and on this layout it took 14 off, all on
+paths from the row inputs into the row distributor. On the layouts of commit c235917 the earlier stages' hold
+rounds had left the row inputs 40 to 75 ps of hold at FF, and sign-off read input port paths 7 to 16 ps worse
+than the flow's extraction (``runs/corowa_mtb-grid-ports.rst``).
 
 Flat timing in the functional mode at SS, on the partition of commit 829e445 and the top of commit b94def4,
-meets inside the partitions (+18.81), between top registers (+13.33), across the partitions' pins (+31.60) and on
-the ports (+45.39); hold flat is +18.67 at SS and +6.37 at FF (see Flat timing). The top alone takes
-``u_merger.entry_digest[5449]`` at SS and ``g_spine[5].u_stage.perm_done_out[5]`` at FF as the reference
+meets inside the partitions (+18.81), between top registers (+2.53), across the partitions' pins (+28.71) and on
+the ports (+30.44); hold flat is +18.67 at SS and +6.26 at FF (see Flat timing). The top alone takes
+``u_merger.entry_digest[1360]`` at SS and ``g_spine[3].u_stage.bus_data_out[12]`` at FF as the reference
 register of ``clk_core``, and flat timing takes the same.
 
 On the layouts of commit c4d8aa7, ``node_data[24]`` read +25.74 flat at SS, against -26.62 with a partition's

@@ -49,7 +49,7 @@ row stream      row_valid, row_ready, row_last,                  163    north  M
                 row_index[31:0], row_data[127:0]
 scan            scan_en, scan_in[7:0], scan_out[7:0]             17     west   M4     y = 155.868 to 159.036
 clocks          clk_core, clk_reg                                2      west   M4     y = 152.124 to 152.220
-node stream     node_valid, node_ready, node_level[5:0],         296    west   M4     y = 119.964 to 152.028
+node stream     node_valid, node_ready, node_level[5:0],         296    west   M4     y = 119.868 to 152.028
                 node_index[31:0], node_data[255:0]
 resets          rst_core_n, rst_reg_n                            2      west   M4     y = 39.996 to 40.092
 register port   reg_req, reg_ack, reg_write, reg_addr[9:0],      77     west   M4     y = 29.052 to 36.348
@@ -78,8 +78,8 @@ the block, and the block divides none. The clock inputs are timed as driven by a
 (``constraints/corowa_mtb.common.sdc``).
 
 The port budgets count from the mean arrival of the clock at the block's own registers, not from the clock pin.
-From ``clk_core`` the block's tree reaches the top's registers 591.3 ps later at SS and 434.2 ps later at FF on
-their mean (581.8 to 599.6 ps and 420.5 to 441.0 ps), and ``clk_reg`` reaches its registers 82.8 ps and 53.0 ps
+From ``clk_core`` the block's tree reaches the top's registers 628.5 ps later at SS and 457.8 ps later at FF on
+their mean (602.7 to 651.8 ps and 431.2 to 480.0 ps), and ``clk_reg`` reaches its registers 81.8 ps and 52.5 ps
 later (flow document, Clock report, top's layout of commit b94def4). The chip's tree must therefore feed
 ``clk_core`` that much earlier than the
 registers that face the row and node streams, in the same way as the top feeds its partitions. The Liberty views

@@ -482,7 +482,7 @@ corowa_mtb  0, 1, 2  clk_core  ``u_core0`` to ``u_core5``, then 1,791 of the top
 corowa_mtb  3        clk_core  ``u_core0`` to ``u_core5``, then 1,791 of the top's  18,729  inverted
 corowa_mtb  4        clk_core  the top's own flops                                  1,791   inverted
 corowa_mtb  5, 6     clk_core  the top's own flops                                  1,790   not inverted
-corowa_mtb  7        clk_reg   the top's own flops                                  82      not inverted
+corowa_mtb  7        clk_reg   the top's own flops                                  80      not inverted
 ==========  =======  ========  ===================================================  ======  ============
 
 The output column tells whether ``scan_out`` gives the complement of the bit shifted in, from the number of

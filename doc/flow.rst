@@ -229,12 +229,13 @@ Scan
 
 After the netlist is read, every DFFHQN becomes the SDFH of the same size and threshold voltage, with its
 enable on ``scan_en``. Flops with an asynchronous reset (the reset synchronizers) have another master and
-stay off the chains. So do the two plain stages behind each flag of the other domain's reset, which belong to
-those synchronizers, and the first stages of the register port's two handshake synchronizers, which must feed
-their second stage alone (``scan_excluded`` in the top's settings). After the first global placement the flops of each clock domain are ordered along one
-path, in strips of 5 um parallel to the edge that holds the scan ports, each strip crossed in the other
-direction from the one before. Chain k of n takes every n-th flop of that path. A chain from a scan input
-runs inwards on its even flops and back on its odd ones, so both of its ends lie near the ports. The top's
+stay off the chains. So do the two plain stages behind the register domain's own reset and behind each flag of
+the other domain's reset, which belong to those synchronizers, and the first stages of the register port's two
+handshake synchronizers, which must feed their second stage alone (``scan_excluded`` in the top's settings).
+After the first global placement the flops of each clock domain are ordered along one path, in strips of 5 um
+parallel to the edge that holds the scan ports, each strip crossed in the other direction from the one before.
+Chain k of n takes every n-th flop of that path. A chain from a scan input runs inwards on its even flops and
+back on its odd ones, so both of its ends lie near the ports. The top's
 chains 0 to 3 already run through ``u_core0`` to ``u_core5`` in the netlist, and their top flops are taken from
 the east end back to ``scan_out``. The net that joined ``u_core5`` to the port in the netlist keeps its wires
 as ``scan_link_K``, so that no inner net bears a port's name.

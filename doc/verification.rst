@@ -486,8 +486,9 @@ corowa_mtb  7        clk_reg   the top's own flops                              
 ==========  =======  ========  ===================================================  ======  ============
 
 The output column tells whether ``scan_out`` gives the complement of the bit shifted in, from the number of
-flops and inverters on the path. The eight reset synchronizer flops of the top have an asynchronous reset and
-are not in scan, and neither are the memories.
+flops and inverters on the path. Sixteen flops of the top are not in scan: the eight reset synchronizer flops,
+which have an asynchronous reset, and the eight plain stages that the layout keeps off the chains (flow document,
+Scan). The memories are not in scan either.
 
 ``tests/scan/scan_chains.py`` traces each chain from its ``scan_out`` port through QN, SI, buffers and
 inverters to its ``scan_in`` port, and at the top through the partitions by the partition's own trace. The

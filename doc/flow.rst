@@ -36,7 +36,7 @@ which the repairs keep, since sign-off wants a buffer at each port that switches
 those of ``in_valid`` and ``node_ready``; the outputs leave through the inverter behind each flop. At the top,
 where buffers on every input before placement overflowed the west end's exit, a buffer goes behind each input
 that still reaches logic once the placement repairs are done, placed by its port and kept from then on (212
-buffers on the top of commit b94def4). Every stage logs to ``STAGE.log`` beside its results. Up to placement the
+buffers on the top of commit e5fed1a). Every stage logs to ``STAGE.log`` beside its results. Up to placement the
 SS corner alone is loaded, with ideal clocks; from the clock tree on, the slow (SS) and fast (FF) corners are
 loaded together, so that each repair sees both.
 
@@ -556,7 +556,7 @@ top alone the partition's side is its clock pin's arrival plus the view's shorte
 paths, which span the whole partition, so that figure is only a bound. The memories' lead is the mean of their
 partition's registers less the arrival at their clock pin.
 
-On the final layouts of the partition of commit 829e445 and the top of commit b94def4 (``make check-flat``):
+On the final layouts of the partition of commit 829e445 and the top of commit e5fed1a (``make check-flat``):
 
 ====================  ===========================  =====================  ===========================
 Clock insertion (ps)  mtb_core SS / FF             corowa_mtb SS / FF     flat SS / FF
@@ -604,7 +604,7 @@ row utilization is their area over the rows less the taps, as the floorplan chec
 those between two blocks that face each other with no block between them, and at the top also from the last
 partition to the outline.
 
-On the final layouts of the partition of commit 829e445 and the top of commit b94def4:
+On the final layouts of the partition of commit 829e445 and the top of commit e5fed1a:
 
 =============================  ======================  ======================
 Figure                         mtb_core                corowa_mtb
@@ -720,7 +720,7 @@ four-state reset simulation on the revised partition's netlist. The revised part
 Results
 -------
 
-The partition of commit 829e445 and the top of commit b94def4 routed at full size (``make gds-mtb_core``,
+The partition of commit 829e445 and the top of commit e5fed1a routed at full size (``make gds-mtb_core``,
 ``make gds-corowa_mtb``, ``make check-flat`` and the flow checks of ``scripts/check_flow.py``), with every check
 passing and both final netlists proved equal to the RTL (``make equivalence-mtb_core equivalence-corowa_mtb``).
 Slacks are on extracted parasitics, in ps, with the SDC's derates.
@@ -756,7 +756,7 @@ The memories lead the partition's registers' mean by 38 to 40 ps at FF and 55 to
 
 At the top the spine and merge registers at each tap and the partition's port registers arrive within 30 ps,
 measured flat after the tap stage; the figures are those of the Clock report section above. A positive offset
-is a partition whose port registers are later than the tap's registers. On the top of commit b94def4 the tap
+is a partition whose port registers are later than the tap's registers. On the top of commit e5fed1a the tap
 stage added a buffer in front of the pins of ``u_core0``, ``u_core1``, ``u_core4`` and ``u_core5`` and resized
 the leaf buffers that feed the pins of ``u_core1`` to ``u_core5``, which brought the widest tap at the top alone
 from 40.7 ps (``u_core4``) to 24.4 ps (``u_core3``) at SS and from 31.0 to 27.0 ps at FF, where ``u_core2``'s
@@ -768,7 +768,7 @@ paths from the row inputs into the row distributor. On the layouts of commit c23
 rounds had left the row inputs 40 to 75 ps of hold at FF, and sign-off read input port paths 7 to 16 ps worse
 than the flow's extraction (``runs/corowa_mtb-grid-ports.rst``).
 
-Flat timing in the functional mode at SS, on the partition of commit 829e445 and the top of commit b94def4,
+Flat timing in the functional mode at SS, on the partition of commit 829e445 and the top of commit e5fed1a,
 meets inside the partitions (+18.81), between top registers (+2.53), across the partitions' pins (+28.71) and on
 the ports (+30.44); hold flat is +18.67 at SS and +6.26 at FF (see Flat timing). The top alone takes
 ``u_merger.entry_digest[1360]`` at SS and ``g_spine[3].u_stage.bus_data_out[12]`` at FF as the reference

@@ -77,6 +77,11 @@ define_pdn_grid -name top -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+# The west end's rows stop at the first partition's halo 9.7 um past the last regular pair, so their
+# last cells hung on the rails from one side. One more pair stands 4.6 um short of the halo, west of the
+# strip's entrance, whose M5 tracks carry the nets out of the west end.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$width - 2 * $margin_x}] \
+  -offset [expr {$west_end - $halo_x - 4.6 - $margin_x}]
 add_pdn_stripe -grid top -layer M6 -width 0.16 -spacing 0.288 -pitch 10.8 -offset 6.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.288 -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 7.5 -offset 4.0

@@ -36,7 +36,7 @@ which the repairs keep, since sign-off wants a buffer at each port that switches
 those of ``in_valid`` and ``node_ready``; the outputs leave through the inverter behind each flop. At the top,
 where buffers on every input before placement overflowed the west end's exit, a buffer goes behind each input
 that still reaches logic once the placement repairs are done, placed by its port and kept from then on (212
-buffers on the top of commit e5fed1a). Every stage logs to ``STAGE.log`` beside its results. Up to placement the
+buffers on the top of commit 3223523). Every stage logs to ``STAGE.log`` beside its results. Up to placement the
 SS corner alone is loaded, with ideal clocks; from the clock tree on, the slow (SS) and fast (FF) corners are
 loaded together, so that each repair sees both.
 
@@ -215,7 +215,14 @@ stack from the M5 straps straight to M8, as first built, drew M6 as tall as the 
 0.64 um that M6 allows across its direction) and V6 cuts 34 nm apart against 45, and with fewer cuts it raised
 the drop over the top's 2% (``runs/corowa_mtb-grid-vias.rst``). The M6 straps start 6.0 um above the rows, so
 that none lies in the band just below the partitions' top edge, where the west end's nets turn into the strip;
-wider straps there overflowed that corner (``runs/corowa_mtb-grid-m6.rst``). Signals route on M2 to M7, clock trunks on M6 and M7.
+wider straps there overflowed that corner (``runs/corowa_mtb-grid-m6.rst``). Signals route on M2 to M7, clock
+trunks on M6 and M7.
+
+The west end's rows end at the first partition's halo (x = 75 um), 9.7 um past the last M5 pair of the regular
+pitch, so their last cells would hang on the M1 and M2 rails from one side, in the west end's east edge, where the
+top's static drop is largest. One more M5 pair therefore stands at x = 70.4 um, west of the strip's entrance. At
+x = 73.7 um the pair took M5 tracks that carry the nets out of the west end, and setup on the global routes then
+missed by more than the 45 ps at which the route stage stops.
 
 The outline is 1,315.170 x 170.100 um, about 7.7:1, against a planned 6:1 (about 950 x 160 um). The height is
 close to the plan's, and the width is not, because the partition holds more cells than the 52,000 of the plan: 82,221
@@ -501,37 +508,36 @@ failing endpoints over all paths, and the worst slack and failing endpoints of e
 and miss some or all of their parasitics, ``unmatched_constraints`` the SDC's names that match nothing.
 
 Results of ``make check-flat`` on the final layouts of the partition of commit 829e445 and the top of commit
-b94def4, worst slack in ps, beside the level's own check (the top with the partition's view, and the partition
+3223523, worst slack in ps, beside the level's own check (the top with the partition's view, and the partition
 alone, from ``scripts/check_flow.py``):
 
 =========================  ===========  ===========  ===========  ===========
 Figure                     func SS      func FF      shift SS     shift FF
 =========================  ===========  ===========  ===========  ===========
-setup, all paths           +2.53        +192.94      +237.45      +574.96
-setup, ports               +30.44       +192.94      +888.97      +893.79
-setup, boundary            +28.71       +430.62      +5,308.84    +5,642.41
-setup, partition           +18.81       +299.13      +9,109.81    +9,390.13
-setup, top                 +2.53        +404.24      +237.45      +574.96
+setup, all paths           +18.75       +202.85      +231.00      +575.70
+setup, ports               +35.45       +202.85      +888.89      +893.74
+setup, boundary            +41.80       +419.67      +5,276.82    +5,629.87
+setup, partition           +18.75       +299.13      +9,109.75    +9,390.13
+setup, top                 +28.37       +387.75      +231.00      +575.70
 setup TNS                  0            0            0            0
-hold, all paths            +18.67       +6.26        +18.67       +6.26
-hold, ports                +24.99       +6.75        +24.99       +6.75
-hold, boundary             +97.81       +34.76       +97.81       +34.76
+hold, all paths            +18.67       +6.52        +18.67       +6.52
+hold, ports                +24.81       +6.59        +24.81       +6.59
+hold, boundary             +106.85      +38.69       +106.85      +38.69
 hold, partition            +18.67       +6.52        +18.67       +6.52
-top with the view, setup   +2.53        +192.56      +237.45      +574.96
-top with the view, hold    +19.68       +6.26        +19.68       +6.26
+top with the view, setup   +28.37       +202.74      +231.00      +575.70
+top with the view, hold    +20.72       +6.70        +20.72       +6.70
 partition alone, setup     +18.73       +288.25      +5,680.00    +5,835.52
 partition alone, hold      +18.67       +6.52        +18.67       +6.52
 =========================  ===========  ===========  ===========  ===========
 
 Hold inside a partition reads the same flat as alone, to the hundredth of a ps, at both corners; the 4 to
-6 ps that the hold margin was set for did not appear on these layouts. The worst setup path flat is between
-top registers in the row distributor (``u_distributor.job_credit[13]`` to
-``u_distributor.job_slot_next[10]``, +2.53 at SS, as in the top's own check), and the worst inside a partition
-ends at ``g_lane[1].u_lane.group_sum_q[3][58]`` (+18.81 in ``u_core0`` and ``u_core2`` to ``u_core4``, +18.82 in
-the other two). The worst hold path flat is also between top registers, the scan link from
-``u_arbiter.g_stage[2].g_inner.u_stage.u_core_buffer.head_data[42]`` to ``head_data[41]`` at FF (+6.26), followed
-by the port ``reg_wdata`` into the register port (+6.75). Every class meets in both modes at both corners, and
-``unannotated_nets`` and ``unmatched_constraints`` are 0.
+6 ps that the hold margin was set for did not appear on these layouts. The worst setup path flat is inside a
+partition and ends at ``g_lane[1].u_lane.group_sum_q[3][58]`` (+18.75 in ``u_core1``, +18.81 in ``u_core2`` to
+``u_core5`` and +18.82 in ``u_core0``). Between top registers the worst reads +28.37 at SS, as in the top's own
+check, whose worst path runs from ``u_arbiter.head_level[3]`` to ``u_merger.job_left[254]``. The worst hold path
+flat is the partition's scan link from ``g_lane[1].u_lane.result[1]`` to ``result[3]`` at FF (+6.52 in all six),
+followed by the port ``reg_wdata[12]`` into the register port (+6.59). Between top registers hold reads +7.05 at
+FF. Every class meets in both modes at both corners, and ``unannotated_nets`` and ``unmatched_constraints`` are 0.
 
 Four nets read without parasitics on their top part: ``u_core5``'s ``scan_out[0]`` to ``scan_out[3]`` to their
 buffers at the top. The top's SPEF names them ``scan_out[0]`` to ``scan_out[3]``, which in its netlist are the
@@ -557,17 +563,17 @@ top alone the partition's side is its clock pin's arrival plus the view's shorte
 paths, which span the whole partition, so that figure is only a bound. The memories' lead is the mean of their
 partition's registers less the arrival at their clock pin.
 
-On the final layouts of the partition of commit 829e445 and the top of commit e5fed1a (``make check-flat``):
+On the final layouts of the partition of commit 829e445 and the top of commit 3223523 (``make check-flat``):
 
 ====================  ===========================  =====================  ===========================
 Clock insertion (ps)  mtb_core SS / FF             corowa_mtb SS / FF     flat SS / FF
 ====================  ===========================  =====================  ===========================
 clk_core registers    11,295                       12,542                 80,312
-clk_core min          171.6 / 114.0                602.7 / 431.2          602.7 / 431.2
-clk_core max          183.5 / 123.7                651.8 / 480.0          651.8 / 480.0
-clk_core mean         176.1 / 118.4                628.5 / 457.8          624.9 / 454.5
-clk_core skew         11.9 / 9.7                   49.2 / 48.8            49.2 / 48.8
-clk_reg mean, skew    (none)                       81.8, 2.0 / 52.5, 1.6  81.8, 2.0 / 52.5, 1.6
+clk_core min          171.6 / 114.0                556.1 / 395.0          556.1 / 395.0
+clk_core max          183.5 / 123.7                590.8 / 420.9          590.8 / 424.4
+clk_core mean         176.1 / 118.4                575.8 / 409.2          573.5 / 411.5
+clk_core skew         11.9 / 9.7                   34.7 / 25.9            34.7 / 29.4
+clk_reg mean, skew    (none)                       81.3, 1.8 / 52.3, 1.6  81.3, 1.8 / 52.3, 1.6
 memory lead           55.4 to 57.1 / 38.3 to 39.6                         55.3 to 57.1 / 38.3 to 39.6
 ====================  ===========================  =====================  ===========================
 
@@ -579,19 +585,19 @@ c235917 the 15 ps skew bound made the tree 32 ps longer at SS than a bound of 30
 ==========  ======================  ======================  ======================
 Partition   offset SS / FF (ps)     tap skew SS / FF        on a path SS / FF
 ==========  ======================  ======================  ======================
-u_core0     -5.4 / -3.8             17.8 / 17.2             15.8 / 15.3
-u_core1     -8.7 / -7.0             20.0 / 18.3             19.8 / 18.0
-u_core2     -2.2 / +2.7             23.1 / 23.8             21.4 / 23.0
-u_core3     -1.6 / +2.9             29.5 / 24.2             27.7 / 22.3
-u_core4     +8.2 / +6.3             23.3 / 23.1             20.9 / 20.6
-u_core5     +10.3 / +9.7            21.8 / 20.6             19.5 / 18.1
+u_core0     -13.3 / -6.6            22.2 / 15.9             20.9 / 14.5
+u_core1     -1.0 / +1.4             14.4 / 9.0              12.9 / 8.3
+u_core2     +4.3 / +6.6             14.2 / 17.5             12.8 / 17.0
+u_core3     -6.7 / -3.0             18.1 / 13.7             17.0 / 12.4
+u_core4     -1.7 / +0.2             22.6 / 20.0             21.2 / 18.9
+u_core5     +13.5 / +13.9           19.9 / 20.5             19.2 / 19.5
 ==========  ======================  ======================  ======================
 
-Flat, every tap is within the 30 ps of the specification, and ``u_core3``'s is the widest at both corners
-(29.5 ps at SS, 0.5 ps inside the bound, and 24.2 ps at FF). At the top alone, where the partition's side spans
-its whole tree, the bound reads 22.1 to 37.9 ps, and at SS those of ``u_core2``, ``u_core3`` and ``u_core4``
-exceed 30 ps (30.7, 37.9 and 30.8 ps). A partition's own port registers lie within 5.1 ps of one another. On the
-routed layout, before the tap stage, the top's registers at a tap spread over 18 to 33 ps, and the stage sets
+Flat, every tap is within the 30 ps of the specification. The widest is ``u_core4``'s at SS (22.6 ps, 7.4 ps
+inside the bound) and ``u_core5``'s at FF (20.5 ps). At the top alone, where the partition's side spans its
+whole tree, the bound reads 21.9 to 30.2 ps at SS and 14.5 to 25.6 ps at FF, and at SS those of ``u_core0`` and
+``u_core4`` exceed 30 ps (30.2 ps each). A partition's own port registers lie within 5.1 ps of one another. On the
+routed layout, before the tap stage, the top's registers at a tap spread over 14 to 23 ps, and the stage sets
 each partition's clock pin to the middle of them (``build/corowa_mtb/eco.log``).
 
 Floorplan figures
@@ -605,24 +611,24 @@ row utilization is their area over the rows less the taps, as the floorplan chec
 those between two blocks that face each other with no block between them, and at the top also from the last
 partition to the outline.
 
-On the final layouts of the partition of commit 829e445 and the top of commit e5fed1a:
+On the final layouts of the partition of commit 829e445 and the top of commit 3223523:
 
 =============================  ======================  ======================
 Figure                         mtb_core                corowa_mtb
 =============================  ======================  ======================
-standard cells                 91,160                  64,190
-standard cell area             12,763.2 um2            9,999.4 um2
+standard cells                 91,160                  66,584
+standard cell area             12,763.2 um2            9,947.5 um2
 core box less blocks           19,954.5 um2            81,974.8 um2
-utilization                    64.0%                   12.2%
-row utilization                67.2%                   13.9%
+utilization                    64.0%                   12.1%
+row utilization                67.2%                   13.8%
 gaps between blocks            0.576 um (stacked       9.966 to 10.014 um
                                memories) to 162.4 um   (channels, and after
                                (columns)               u_core5 to the outline)
-SLVT share                     19.7%                   8.4%
+SLVT share                     19.7%                   9.2%
 =============================  ======================  ======================
 
 The SLVT shares agree with ``final_checks.txt``. Over the whole block, six partitions and the top, 18.5% of
-611,150 cells are SLVT. The top's utilization counts the channels, halos and strip over the partitions, where
+613,544 cells are SLVT. The top's utilization counts the channels, halos and strip over the partitions, where
 no rows stand.
 
 Check
@@ -721,7 +727,7 @@ four-state reset simulation on the revised partition's netlist. The revised part
 Results
 -------
 
-The partition of commit 829e445 and the top of commit e5fed1a routed at full size (``make gds-mtb_core``,
+The partition of commit 829e445 and the top of commit 3223523 routed at full size (``make gds-mtb_core``,
 ``make gds-corowa_mtb``, ``make check-flat`` and the flow checks of ``scripts/check_flow.py``), with every check
 passing and both final netlists proved equal to the RTL (``make equivalence-mtb_core equivalence-corowa_mtb``).
 Slacks are on extracted parasitics, in ps, with the SDC's derates.
@@ -731,25 +737,25 @@ Figure                         mtb_core                corowa_mtb
 =============================  ======================  ======================
 outline                        195.858 x 119.880 um    1,315.170 x 170.100 um
 cells synthesized              82,221                  43,221 (commit 829e445)
-cells routed                   91,160                  64,190
-standard cell area             12,763 um2              9,999 um2
-utilization of the free rows   67.2%                   13.9%
-SLVT share                     19.7%                   8.4%
-setup at SS, func              +18.7                   +2.5
-hold at FF, func               +6.5                    +6.3
-setup at SS, shift             +5,680                  +237
+cells routed                   91,160                  66,584
+standard cell area             12,763 um2              9,948 um2
+utilization of the free rows   67.2%                   13.8%
+SLVT share                     19.7%                   9.2%
+setup at SS, func              +18.7                   +28.4
+hold at FF, func               +6.5                    +6.7
+setup at SS, shift             +5,680                  +231
 TNS                            0                       0
 global-route overflow          0                       0
 router markers after fill      0                       0
 unrouted nets                  0                       0
-clock insertion at SS, FF      176, 118                628, 458
-hold buffers in the netlist    823                     6,877
+clock insertion at SS, FF      176, 118                576, 409
+hold buffers in the netlist    823                     5,038
 equivalence to the RTL         proved                  proved
 =============================  ======================  ======================
 
 Cells routed exclude fill and taps; the top's area excludes the partitions. The top's utilization counts the
 strip and channels, where little logic stands. Over the whole block, six partitions and the top, 18.5% of
-611,150 cells are SLVT. The synthesized counts are the sign-off's (eighth run of the partition, sixth of the top,
+613,544 cells are SLVT. The synthesized counts are the sign-off's (eighth run of the partition, sixth of the top,
 both on the RTL of commit 829e445), which leave buffers and ties aside. The hold buffers are the instances that
 hold repair added, counted in the final netlists.
 
@@ -757,23 +763,24 @@ The memories lead the partition's registers' mean by 38 to 40 ps at FF and 55 to
 
 At the top the spine and merge registers at each tap and the partition's port registers arrive within 30 ps,
 measured flat after the tap stage; the figures are those of the Clock report section above. A positive offset
-is a partition whose port registers are later than the tap's registers. On the top of commit e5fed1a the tap
-stage added a buffer in front of the pins of ``u_core0``, ``u_core1``, ``u_core4`` and ``u_core5`` and resized
-the leaf buffers that feed the pins of ``u_core1`` to ``u_core5``, which brought the widest tap at the top alone
-from 40.7 ps (``u_core4``) to 24.4 ps (``u_core3``) at SS and from 31.0 to 27.0 ps at FF, where ``u_core2``'s
-went from 23.8 to 27.0 ps (``flow/eco.tcl``, ``build/corowa_mtb/eco.log``; the method's records are in
+is a partition whose port registers are later than the tap's registers. On the top of commit 3223523 the tap
+stage added no buffer. It resized the leaf buffers that feed the pins of ``u_core1`` to ``u_core5`` and one leaf
+buffer that serves the taps of ``u_core1`` and ``u_core2``. That narrowed ``u_core1``'s tap at the top alone from
+19.6 to 12.6 ps at SS, but the widest tap went from 19.6 ps (``u_core1``) to 24.2 ps (``u_core5``) at SS and from
+20.7 to 24.7 ps at FF (``u_core5`` both), within the 30 ps. Before its nets were routed again, the stage had
+estimated ``u_core5``'s at 19.9 ps (``flow/eco.tcl``, ``build/corowa_mtb/eco.log``; the method's records are in
 ``runs/corowa_mtb-clock-taps.rst`` and ``runs/corowa_mtb-exit-taps.rst``).
 After the taps' edits the same stage takes hold buffers off the port paths that are under 30 ps at SS, while the
-hold slack through each buffer less its delay at FF stays at 20 ps, and on this layout it took 14 off, all on
-paths from the row inputs into the row distributor. On the layouts of commit c235917 the earlier stages' hold
-rounds had left the row inputs 40 to 75 ps of hold at FF, and sign-off read input port paths 7 to 16 ps worse
-than the flow's extraction (``runs/corowa_mtb-grid-ports.rst``).
+hold slack through each buffer less its delay at FF stays at 20 ps, and on this layout it took one off, on a
+path from the row inputs into the row distributor (``u_distributor.row_entry[232]``). On the layouts of commit
+c235917 the earlier stages' hold rounds had left the row inputs 40 to 75 ps of hold at FF, and sign-off read input
+port paths 7 to 16 ps worse than the flow's extraction (``runs/corowa_mtb-grid-ports.rst``).
 
-Flat timing in the functional mode at SS, on the partition of commit 829e445 and the top of commit e5fed1a,
-meets inside the partitions (+18.81), between top registers (+2.53), across the partitions' pins (+28.71) and on
-the ports (+30.44); hold flat is +18.67 at SS and +6.26 at FF (see Flat timing). The top alone takes
-``u_merger.entry_digest[1360]`` at SS and ``g_spine[3].u_stage.bus_data_out[12]`` at FF as the reference
-register of ``clk_core``, and flat timing takes the same.
+Flat timing in the functional mode at SS, on the partition of commit 829e445 and the top of commit 3223523,
+meets inside the partitions (+18.75), between top registers (+28.37), across the partitions' pins (+41.80) and on
+the ports (+35.45); hold flat is +18.67 at SS and +6.52 at FF (see Flat timing). The top alone takes
+``u_merger.entry_digest[3817]`` at SS and ``u_merger.entry_digest[1639]`` at FF as the reference register of
+``clk_core``, and flat timing takes the same.
 
 On the layouts of commit c4d8aa7, ``node_data[24]`` read +25.74 flat at SS, against -26.62 with a partition's
 register as the reference, +1.61 with the top's register and the router's own timing of outputs, +25.72 in the

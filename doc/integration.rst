@@ -9,7 +9,7 @@ behaviour at the ports is specified in the interface page, and the layout flow i
 .. image:: corowa_mtb.png
    :width: 800
 
-Unless another source is named, layout figures on this page are read from the top's final DEF of commit e5fed1a,
+Unless another source is named, layout figures on this page are read from the top's final DEF of commit 3223523,
 which holds the partition's layout of commit 829e445. The partition's width is held at 195.858 um (run record
 "Outline frozen at RTL freeze"), so the outline is that of RTL freeze.
 
@@ -78,9 +78,9 @@ the block, and the block divides none. The clock inputs are timed as driven by a
 (``constraints/corowa_mtb.common.sdc``).
 
 The port budgets count from the mean arrival of the clock at the block's own registers, not from the clock pin.
-From ``clk_core`` the block's tree reaches the top's registers 628.5 ps later at SS and 457.8 ps later at FF on
-their mean (602.7 to 651.8 ps and 431.2 to 480.0 ps), and ``clk_reg`` reaches its registers 81.8 ps and 52.5 ps
-later (flow document, Clock report, top's layout of commit e5fed1a). The chip's tree must therefore feed
+From ``clk_core`` the block's tree reaches the top's registers 575.8 ps later at SS and 409.2 ps later at FF on
+their mean (556.1 to 590.8 ps and 395.0 to 420.9 ps), and ``clk_reg`` reaches its registers 81.3 ps and 52.3 ps
+later (flow document, Clock report, top's layout of commit 3223523). The chip's tree must therefore feed
 ``clk_core`` that much earlier than the
 registers that face the row and node streams, in the same way as the top feeds its partitions. The Liberty views
 carry the insertion of the delivered layout, which supersedes these figures.
@@ -258,6 +258,6 @@ Open items
 
 The base revision passed its whole sign-off at both levels in one build folder (the partition's eighth run and the
 top's sixth, on the layouts of commit 829e445), but not yet from a clean checkout's ``make signoff``, and the
-revised revision has had no whole run. The top laid out again on commit e5fed1a has had no whole sign-off. The
+revised revision has had no whole run. The top laid out again on commit 3223523 has had no whole sign-off. The
 open items, each with its figure and cause, are listed under Open items in the README and in the sign-off's
 pending list (``signoff/pending``), and this page does not repeat them.

@@ -471,7 +471,7 @@ by location after the first global placement. The SDFH has only the QN output, s
 that it shifts, and the repairs after placement add buffers and inverters on the links. ``make scan-mtb_core``
 and ``make scan-corowa_mtb`` check the chains of each level's final netlist. At the top, the partition's final
 netlist is simulated in all six places, about 600,000 cells. On the partition of commit 829e445 and the top of
-commit e5fed1a the chains are:
+commit 3223523 the chains are:
 
 ==========  =======  ========  ===================================================  ======  ============
 Level       Chains   Clock     Path                                                 Flops   Output

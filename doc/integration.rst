@@ -256,8 +256,6 @@ sign-off of the revision has been run, so its IR drop and power are not measured
 Open items
 ----------
 
-The base revision passed its whole sign-off at both levels in one build folder (the partition's eighth run and the
-top's sixth, on the layouts of commit 829e445), but not yet from a clean checkout's ``make signoff``, and the
-revised revision has had no whole run. The top laid out again on commit 3223523 has had no whole sign-off. The
-open items, each with its figure and cause, are listed under Open items in the README and in the sign-off's
+The sign-off status of both revisions and the open items, each with its figure and cause, are given in the README
+(Status, Open items) and in the sign-off's
 pending list (``signoff/pending``), and this page does not repeat them.

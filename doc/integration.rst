@@ -257,5 +257,4 @@ Open items
 ----------
 
 The sign-off status of both revisions and the open items, each with its figure and cause, are given in the README
-(Status, Open items) and in the sign-off's
-pending list (``signoff/pending``), and this page does not repeat them.
+(Status, Open items) and in the sign-off's pending list (``signoff/pending``), and this page does not repeat them.

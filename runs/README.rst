@@ -75,6 +75,14 @@ mtb_core-eco, third whole sign-off        ``mtb_core-eco-signoff-1.rst``       s
 corowa_mtb-eco, third whole sign-off      ``corowa_mtb-eco-signoff-1.rst``     sign-off        +28.0     -         +5.9     -             0    9,648
 mtb_core, ninth sign-off, clean           ``clean-checkout-signoff.rst``       sign-off        +26.0     -         +6.3     -             0    12,763
 corowa_mtb, seventh sign-off, clean       ``clean-checkout-signoff.rst``       sign-off        +28.0     -         +5.9     -             0    9,648
+mtb_core, tenth whole sign-off            ``reset-flag-signoff.rst``           sign-off        +26.0     -         +6.3     -             0    12,763
+corowa_mtb, reset flag, on scan           ``reset-flag-signoff.rst``           final           +13.3     0         +6.4     0             0    -
+corowa_mtb, reset flag off scan           ``reset-flag-signoff.rst``           final           +2.5      0         +6.3     0             0    -
+corowa_mtb, sign-off, IR drop failed      ``reset-flag-signoff.rst``           ir, stopped     -         -         -        -             -    -
+corowa_mtb, M5 pair at 73.7 um            ``reset-flag-signoff.rst``           groute          -46.3     -770      -18.5    0             -    -
+corowa_mtb, M5 pair at 70.4 um            ``reset-flag-signoff.rst``           final           +28.4     0         +6.7     0             0    -
+mtb_core-eco, fourth whole sign-off       ``reset-flag-signoff.rst``           sign-off        +25.1     -         +6.3     -             0    12,778
+corowa_mtb, eighth whole sign-off         ``reset-flag-signoff.rst``           sign-off        +29.5     -         +6.5     -             0    9,952
 ========================================  ===================================  ==============  ========  ========  =======  ============  ===  ==========
 
 A dash is a figure that the run did not reach or that was not kept.

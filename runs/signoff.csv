@@ -1,18 +1,18 @@
 name,figure,value
 corowa_mtb,bench_cycles_per_permutation,35.55
-corowa_mtb,cell_area_um2,9647.94
+corowa_mtb,cell_area_um2,9951.74
 corowa_mtb,core_area_um2,222217
 corowa_mtb,die_area_um2,223710
 corowa_mtb,excepted_endpoints,1544
 corowa_mtb,exceptions,9
-corowa_mtb,hold_slack_ns,0.005894
+corowa_mtb,hold_slack_ns,0.006451
 corowa_mtb,max_delays_ns,0.9
 corowa_mtb,period_ns,0.909
-corowa_mtb,power_mw,441.576
-corowa_mtb,setup_slack_ns,0.027996
-corowa_mtb,synth_cells,43311
-corowa_mtb,timed_endpoints,53244
-corowa_mtb,wire_length_um,1.07686e+06
+corowa_mtb,power_mw,441.715
+corowa_mtb,setup_slack_ns,0.029501
+corowa_mtb,synth_cells,43287
+corowa_mtb,timed_endpoints,53248
+corowa_mtb,wire_length_um,1.12982e+06
 corowa_mtb-eco,bench_cycles_per_permutation,35.52
 corowa_mtb-eco,cell_area_um2,9647.94
 corowa_mtb-eco,core_area_um2,222217

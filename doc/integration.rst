@@ -250,8 +250,10 @@ cells and resizes 25 (161 of the 300 allowed), removes 18 and moves no flop, and
 at SS by 16.4 ps and hold at FF by 6.5 ps in the flow's own check. The revised top of commit 3f9c274, the base
 top's layout with the revised partition's views, meets setup at SS by 17.7 ps and hold at FF by 6.2 ps flat
 (``make check-flat-eco``), and its scan test passes. Its outline, pins, memories, power grid and clock tree are
-those of the base, so its Liberty views differ from the base's only in the arcs that the change touches. No whole
-sign-off of the revision has been run, so its IR drop and power are not measured.
+those of the base, so its Liberty views differ from the base's only in the arcs that the change touches. The
+revised top's whole sign-off on the base top of commit 3223523 read a static drop of 1.27% (VDD) and 1.16% (VSS)
+and 443.3 mW at TT, and left open only the listed rows of the revision (README, Open items; run record
+``runs/reset-flag-signoff.rst``).
 
 Open items
 ----------

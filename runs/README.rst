@@ -83,6 +83,7 @@ corowa_mtb, M5 pair at 73.7 um            ``reset-flag-signoff.rst``           g
 corowa_mtb, M5 pair at 70.4 um            ``reset-flag-signoff.rst``           final           +28.4     0         +6.7     0             0    -
 mtb_core-eco, fourth whole sign-off       ``reset-flag-signoff.rst``           sign-off        +25.1     -         +6.3     -             0    12,778
 corowa_mtb, eighth whole sign-off         ``reset-flag-signoff.rst``           sign-off        +29.5     -         +6.5     -             0    9,952
+corowa_mtb-eco, fourth whole sign-off     ``reset-flag-signoff.rst``           sign-off        +29.5     -         +6.5     -             0    9,952
 ========================================  ===================================  ==============  ========  ========  =======  ============  ===  ==========
 
 A dash is a figure that the run did not reach or that was not kept.

@@ -91,5 +91,48 @@ Revised revision
 
 The revised partition's whole run, ``make signoff-mtb_core-eco SIGNOFF_JOBS=7`` from 03:57 to 04:38 beside the
 third top layout, gave SIGNOFF OPEN on the listed ``throughput_s2`` rows alone (bench, coverage, mutants and gate
-simulation), with the recorded figures (setup +25.1 ps, hold +6.3 ps, 69.56 mW). The revised top's whole run on
-the new top layout was not made for lack of time; its flat timing (``make check-flat-eco``) and scan test pass.
+simulation), with the recorded figures (setup +25.1 ps, hold +6.3 ps, 69.56 mW).
+
+The revised top's whole run on the top of commit 3223523, ``signoff run signoff/corowa_mtb-eco.toml -j 8
+--record`` at commit 2caef46 in the same build folder, from 06:37 to 08:02 on eleven cores::
+
+    OPEN  bench        15 of 16 items passed, 40 s
+    OPEN  coverage     1 of 2 items passed, 40 s
+    OPEN  gatesim      22 of 24 items passed, 394 s
+    OPEN  mutants      0 of 1 items passed, 547 s
+    PASS  crossings    7 of 7 items passed, 1444 s
+    PASS  lvs          7 of 7 items passed, 1645 s
+    PASS  drc          3 of 3 items passed, 2730 s
+    PASS  slack        42 of 42 items passed, 3328 s
+    PASS  ir           2 of 2 items passed, 3592 s
+    PASS  routing      5 of 5 items passed, 5088 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF OPEN corowa_mtb-eco (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+Every open item is a listed row: ``+test=throughput_s2`` at 36.87 cycles a permutation (bench, gate simulation,
+and coverage and mutants, which are not judged while it fails), and the levels item, which reads the revised
+partition's OPEN run. Every other check passed.
+
+==========================  ==============================  ==============================
+Figure                      Third run (829e445)             This run (3223523)
+==========================  ==============================  ==============================
+Setup, worst (SS)           +28.0 ps                        +29.5 ps (top register path)
+Output setup (SS)           -                               +69.0 ps (``node_data[81]``)
+Hold, worst                 +5.9 ps FF                      +6.5 ps FF
+Static IR drop, VDD / VSS   -                               1.27% / 1.16%
+Power (workload, TT)        443.1 mW                        443.3 mW
+Synthesized cells           43,311                          43,287
+Cell area                   9,648 um2                       9,952 um2
+==========================  ==============================  ==============================
+
+Clean checkout
+--------------
+
+A clean clone of commit 2caef46 with an empty build folder ran ``make all THREADS=4`` on four cores from 06:38
+to 06:52, beside the revised top's whole run. Its synthesized and final netlists, final DEFs and SPEF files of
+both levels, and the partition's Liberty views at SS and FF, are byte-identical to those of the build folder in
+which the runs above were made. ``make own-checks eco-mtb_core flow-ci THREADS=4`` then ran in the same clone from
+07:33 to 07:45 and passed: the floorplan checks, flat timing and scan-shift tests of both revisions, the reset
+simulation of both partitions' final netlists, the revision's ECO with its checks and equivalence proof, and the
+flow's checks with the equivalence of both final netlists. No whole sign-off was run in that clone.

@@ -14,19 +14,19 @@ corowa_mtb,synth_cells,43287
 corowa_mtb,timed_endpoints,53248
 corowa_mtb,wire_length_um,1.12982e+06
 corowa_mtb-eco,bench_cycles_per_permutation,35.52
-corowa_mtb-eco,cell_area_um2,9647.94
+corowa_mtb-eco,cell_area_um2,9951.74
 corowa_mtb-eco,core_area_um2,222217
 corowa_mtb-eco,die_area_um2,223710
 corowa_mtb-eco,excepted_endpoints,1544
 corowa_mtb-eco,exceptions,9
-corowa_mtb-eco,hold_slack_ns,0.005894
+corowa_mtb-eco,hold_slack_ns,0.006451
 corowa_mtb-eco,max_delays_ns,0.9
 corowa_mtb-eco,period_ns,0.909
-corowa_mtb-eco,power_mw,443.137
-corowa_mtb-eco,setup_slack_ns,0.027996
-corowa_mtb-eco,synth_cells,43311
-corowa_mtb-eco,timed_endpoints,53244
-corowa_mtb-eco,wire_length_um,1.07686e+06
+corowa_mtb-eco,power_mw,443.276
+corowa_mtb-eco,setup_slack_ns,0.029501
+corowa_mtb-eco,synth_cells,43287
+corowa_mtb-eco,timed_endpoints,53248
+corowa_mtb-eco,wire_length_um,1.12982e+06
 mtb_core,bench_cycles_per_permutation,35.55
 mtb_core,cell_area_um2,12763.2
 mtb_core,core_area_um2,23216.6

@@ -20,14 +20,18 @@ STAMP = python3 scripts/stamp.py
 
 export BUILD_DIR THREADS
 
-.PHONY: all check-floorplan early flow-ci images signoff FORCE abstract-mtb_core \
+.PHONY: all check-floorplan early flow-ci images signoff FORCE abstract-mtb_core layout-mtb_core layout-corowa_mtb \
   $(foreach level,$(LEVELS),synth-$(level) $(foreach stage,$(STAGES) gds check equivalence early signoff,$(stage)-$(level))) \
   signoff-mtb_core-eco signoff-corowa_mtb-eco
 .DELETE_ON_ERROR:
 .SECONDARY:
 
 # every result: both levels through GDS, the partition's views, the layout checks and the floorplan check
-all: gds-mtb_core gds-corowa_mtb abstract-mtb_core check-mtb_core check-corowa_mtb check-floorplan
+all: layout-mtb_core layout-corowa_mtb gds-mtb_core gds-corowa_mtb
+
+# each level's layout through fill with its checks, and the partition's views; the GDS streams apart
+layout-mtb_core: final-mtb_core abstract-mtb_core check-mtb_core
+layout-corowa_mtb: final-corowa_mtb check-corowa_mtb check-floorplan
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD_DIR)/$(level)/synth/$(level).v))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(level): $(BUILD_DIR)/$(level)/$(stage).odb)))

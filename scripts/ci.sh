@@ -4,7 +4,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # The simulations and the sign-off command's function checks need no layout, so they run beside the
-# flow; the checks of the layouts follow it.
+# flow. The partition's checks start once its layout is done, beside the top's layout, and the GDS
+# streams run beside the checks.
+first=(revision)
 beside_flow=(
   model-check
   unit
@@ -19,8 +21,10 @@ beside_flow=(
   function-mtb_core-eco
   function-corowa_mtb-eco
 )
-flow=(all)
+flow=(layout-mtb_core layout-corowa_mtb)
 after_flow=(
+  gds-mtb_core
+  gds-corowa_mtb
   early-mtb_core
   early-corowa_mtb
   flow-ci
@@ -53,6 +57,13 @@ run_serially() {
   done
 }
 
+passed_step() {
+  grep -q '^PASS' "$logs/$1.result" 2>/dev/null
+}
+
+# The revision's patched copy is made once, before the lanes that read it.
+run_step revision
+
 # Beside the flow: the model, the unit benches and the formal check in one lane, the function checks
 # of both revisions in another. Each function check builds several simulations at once, so two side
 # by side would not fit in memory.
@@ -61,17 +72,36 @@ side_jobs=$!
 run_serially function-mtb_core function-corowa_mtb function-mtb_core-eco function-corowa_mtb-eco &
 function_jobs=$!
 
-# After the flow, three lanes; after a failed flow each later step would build the missing layouts
-# on its own, so they go one by one.
-run_step all
+# After a failed layout each later step would build the missing layouts on its own, so they go one by
+# one.
+run_step layout-mtb_core
 after_jobs=()
-if grep -q '^PASS' "$logs/all.result"; then
-  run_serially flow-ci eco-mtb_core &
+if passed_step layout-mtb_core; then
+  run_serially gds-mtb_core eco-mtb_core &
   after_jobs+=($!)
-  run_serially check-flat reset-netlist-mtb_core &
+  run_serially early-mtb_core reset-netlist-mtb_core scan-mtb_core &
   after_jobs+=($!)
-  run_serially early-mtb_core early-corowa_mtb scan-mtb_core scan-corowa_mtb &
-  after_jobs+=($!)
+  run_step layout-corowa_mtb
+  if passed_step layout-corowa_mtb; then
+    # the top's stream merges the partition's GDS, so it waits for that step
+    (
+      while [ ! -f "$logs/gds-mtb_core.result" ]; do
+        sleep 10
+      done
+      run_step gds-corowa_mtb
+    ) &
+    after_jobs+=($!)
+    run_step flow-ci &
+    after_jobs+=($!)
+    run_step check-flat &
+    after_jobs+=($!)
+    run_serially early-corowa_mtb scan-corowa_mtb &
+    after_jobs+=($!)
+  else
+    wait "${after_jobs[@]}"
+    after_jobs=()
+    run_serially gds-corowa_mtb flow-ci check-flat early-corowa_mtb scan-corowa_mtb
+  fi
 else
   run_serially "${after_flow[@]}"
 fi
@@ -79,7 +109,7 @@ wait "$side_jobs" "$function_jobs" "${after_jobs[@]}"
 
 passed=0
 failed=0
-for step in "${beside_flow[@]}" "${flow[@]}" "${after_flow[@]}"; do
+for step in "${first[@]}" "${beside_flow[@]}" "${flow[@]}" "${after_flow[@]}"; do
   if [ -f "$logs/$step.result" ]; then
     read -r result seconds < "$logs/$step.result"
   else

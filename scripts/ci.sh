@@ -15,7 +15,6 @@ beside_flow=(
   leaf-wait
   unit-perm_engine-eco
   throughput-large
-  throughput-large-eco
   function-mtb_core
   function-corowa_mtb
   function-mtb_core-eco
@@ -33,6 +32,7 @@ after_flow=(
   scan-mtb_core
   scan-corowa_mtb
   eco-mtb_core
+  throughput-large-eco
 )
 
 logs=build/ci
@@ -67,7 +67,7 @@ run_step revision
 # Beside the flow: the model, the unit benches and the formal check in one lane, the function checks
 # of both revisions in another. Each function check builds several simulations at once, so two side
 # by side would not fit in memory.
-run_serially model-check unit reset-rtl formal leaf-wait unit-perm_engine-eco throughput-large throughput-large-eco &
+run_serially model-check unit reset-rtl formal leaf-wait unit-perm_engine-eco throughput-large &
 side_jobs=$!
 run_serially function-mtb_core function-corowa_mtb function-mtb_core-eco function-corowa_mtb-eco &
 function_jobs=$!
@@ -80,6 +80,9 @@ if passed_step layout-mtb_core; then
   run_serially gds-mtb_core eco-mtb_core &
   after_jobs+=($!)
   run_serially early-mtb_core reset-netlist-mtb_core scan-mtb_core &
+  after_jobs+=($!)
+  # needs no layout: started here, it keeps the first lane from being the longest
+  run_step throughput-large-eco &
   after_jobs+=($!)
   run_step layout-corowa_mtb
   if passed_step layout-corowa_mtb; then

@@ -5,16 +5,14 @@ cd "$(dirname "$0")/.."
 
 # The simulations and the sign-off command's function checks need no layout, so they run beside the
 # flow. The partition's checks start once its layout is done, beside the top's layout, and the GDS
-# streams run beside the checks.
+# streams run beside the checks. The shorter simulations wait for the partition's layout too, so that
+# no lane beside the flow is much longer than the others.
 first=(revision)
 beside_flow=(
   model-check
   unit
   reset-rtl
   formal
-  leaf-wait
-  unit-perm_engine-eco
-  throughput-large
   function-mtb_core
   function-corowa_mtb
   function-mtb_core-eco
@@ -33,6 +31,9 @@ after_flow=(
   scan-corowa_mtb
   eco-mtb_core
   throughput-large-eco
+  throughput-large
+  leaf-wait
+  unit-perm_engine-eco
 )
 
 logs=build/ci
@@ -64,13 +65,15 @@ passed_step() {
 # The revision's patched copy is made once, before the lanes that read it.
 run_step revision
 
-# Beside the flow: the model, the unit benches and the formal check in one lane, the function checks
-# of both revisions in another. Each function check builds several simulations at once, so two side
-# by side would not fit in memory.
-run_serially model-check unit reset-rtl formal leaf-wait unit-perm_engine-eco throughput-large &
+# Beside the flow: the model, the unit benches and the formal checks in one lane, and the function
+# checks in two. Each function check builds several simulations at once (the top's about 13 GB at its peak), so
+# no more than two run side by side.
+run_serially model-check unit reset-rtl formal &
 side_jobs=$!
-run_serially function-mtb_core function-corowa_mtb function-mtb_core-eco function-corowa_mtb-eco &
+run_serially function-corowa_mtb function-mtb_core-eco &
 function_jobs=$!
+run_serially function-mtb_core function-corowa_mtb-eco &
+function_eco_jobs=$!
 
 # After a failed layout each later step would build the missing layouts on its own, so they go one by
 # one.
@@ -81,8 +84,8 @@ if passed_step layout-mtb_core; then
   after_jobs+=($!)
   run_serially early-mtb_core reset-netlist-mtb_core scan-mtb_core &
   after_jobs+=($!)
-  # needs no layout: started here, it keeps the first lane from being the longest
-  run_step throughput-large-eco &
+  # simulations that need no layout, started here to shorten the lanes beside the flow
+  run_serially throughput-large-eco throughput-large leaf-wait unit-perm_engine-eco &
   after_jobs+=($!)
   run_step layout-corowa_mtb
   if passed_step layout-corowa_mtb; then
@@ -108,7 +111,7 @@ if passed_step layout-mtb_core; then
 else
   run_serially "${after_flow[@]}"
 fi
-wait "$side_jobs" "$function_jobs" "${after_jobs[@]}"
+wait "$side_jobs" "$function_jobs" "$function_eco_jobs" "${after_jobs[@]}"
 
 passed=0
 failed=0

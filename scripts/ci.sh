@@ -66,8 +66,8 @@ passed_step() {
 run_step revision
 
 # Beside the flow: the model, the unit benches and the formal checks in one lane, and the function
-# checks in two. Each function check builds several simulations at once (the top's about 13 GB at its peak), so
-# no more than two run side by side.
+# checks in two. Each function check builds several simulations at once (the top's about 13 GB at
+# its peak), so no more than two run side by side.
 run_serially model-check unit reset-rtl formal &
 side_jobs=$!
 run_serially function-corowa_mtb function-mtb_core-eco &

@@ -68,11 +68,19 @@ run_step revision
 # Beside the flow: the model, the unit benches and the formal checks in one lane, and the function
 # checks in two. Each function check builds several simulations at once (the top's about 13 GB at
 # its peak), so no more than two run side by side.
+# The function checks run at a lower priority: with their simulations at full priority, the formal
+# check's proof of the job credits got 406 s of processor time in its 900 s limit and timed out.
 run_serially model-check unit reset-rtl formal &
 side_jobs=$!
-run_serially function-corowa_mtb function-mtb_core-eco &
+(
+  renice -n 10 -p "$BASHPID" > /dev/null
+  run_serially function-corowa_mtb function-mtb_core-eco
+) &
 function_jobs=$!
-run_serially function-mtb_core function-corowa_mtb-eco &
+(
+  renice -n 10 -p "$BASHPID" > /dev/null
+  run_serially function-mtb_core function-corowa_mtb-eco
+) &
 function_eco_jobs=$!
 
 # After a failed layout each later step would build the missing layouts on its own, so they go one by

@@ -379,8 +379,8 @@ sign-off leaves them to the project), and a row may use ``*``. A row under which
 
 CI runs ``make flow-ci``, which builds both levels at full size through the final stage, runs the checks and
 then the equivalence of both final netlists. It takes under 20 minutes on 8 threads (see the results), inside
-the 180 minutes of a CI run, so nothing is cut. CI as a whole took 20 minutes from a clean checkout of commit
-ac362f0, against its aim of 30 (README, Building and testing). Detailed routing of the top is the flow's longest
+the 180 minutes of a CI run, so nothing is cut. CI as a whole took 20 to 30 minutes from clean checkouts, with the
+host's load, against its aim of 30 (README, Building and testing). Detailed routing of the top is the flow's longest
 step; should the flow outgrow the run, the cut is to stop the top after global routing and take its figures
 there, while the partition still routes.
 

@@ -423,8 +423,10 @@ every count at eight or below and tie the jobs dealt to the place of the round r
 induction fails. Task ``credit`` proves the premise on ``compress_unit``, in the environment of its own formal check
 (abc pdr), as the rule that a job credit leaves the unit only while a job whose beats have arrived is outstanding.
 On its way to the distributor each credit pulse passes one register in the partition and one in each spine stage.
-With two jobs ``rounds`` took 18 s and ``credit`` 4.6 min (8.9 min on a busier machine), and the check is in CI. It
-was seen to fail on bad copies: a round robin replaced by a fixed priority fails ``rounds`` 6 cycles after reset,
+With two jobs ``rounds`` took 18 s and ``credit`` 4.6 min (8.9 min on a busier machine), and the check is in CI.
+In a CI trial of commit 5dae8ba, beside two function checks at full priority, ``credit`` timed out at its limit of
+900 s with 406 s of processor time; CI has run those checks at a lower priority since (README, Building and
+testing). It was seen to fail on bad copies: a round robin replaced by a fixed priority fails ``rounds`` 6 cycles after reset,
 and a credit raised in every cycle of a job's read fails ``credit`` 9 cycles after reset.
 
 No proof covers the second step. It would need the cores' contexts, job queues and tiles, with the indices of

@@ -425,9 +425,10 @@ induction fails. Task ``credit`` proves the premise on ``compress_unit``, in the
 On its way to the distributor each credit pulse passes one register in the partition and one in each spine stage.
 With two jobs ``rounds`` took 18 s and ``credit`` 4.6 min (8.9 min on a busier machine), and the check is in CI.
 In a CI trial of commit 5dae8ba, beside two function checks at full priority, ``credit`` timed out at its limit of
-900 s with 406 s of processor time; CI has run those checks at a lower priority since (README, Building and
-testing). It was seen to fail on bad copies: a round robin replaced by a fixed priority fails ``rounds`` 6 cycles after reset,
-and a credit raised in every cycle of a job's read fails ``credit`` 9 cycles after reset.
+900 s with 406 s of processor time. CI has run those checks at a lower priority since (README, Building and
+testing), and the limit is 1,800 s; a time-out still fails the check. It was seen to fail on bad copies: a round
+robin replaced by a fixed priority fails ``rounds`` 6 cycles after reset, and a credit raised in every cycle of a
+job's read fails ``credit`` 9 cycles after reset.
 
 No proof covers the second step. It would need the cores' contexts, job queues and tiles, with the indices of
 their chunks and jobs, in one model with the merger's table, and that model was not built. The two mutants that

@@ -97,8 +97,9 @@ Reset         Minimum assertion                              In shift      After
 ============  =============================================  ============  ====================================
 rst_core_n    16 clk_core periods and 4 clk_reg periods      160 ns        core domain out of reset within 10
               (16 ns in func)                                              clk_core cycles
-rst_reg_n     4 clk_reg periods and 16 clk_core periods      160 ns        an access may start in the first
-              (16 ns in func)                                              clk_reg cycle
+rst_reg_n     4 clk_reg periods and 16 clk_core periods      160 ns        register domain out of reset within
+              (16 ns in func)                                              5 clk_reg cycles; an access may
+                                                                           start in the first cycle
 ============  =============================================  ============  ====================================
 
 The minimum lengths are those of the interface page (Resets), and the shift column applies them at the 10 ns shift

@@ -86,9 +86,9 @@ An access is a four-phase handshake in the ``clk_reg`` domain:
 4. The block lowers ``reg_ack``. The host raises ``reg_req`` again only after it has seen ``reg_ack`` low.
 
 Registers that live in the core domain are reached through a handshake crossing, so their accesses take several
-``clk_reg`` cycles. ``ID``, unlisted addresses and, while the register port sees the core domain in reset, the
-core registers raise ``reg_ack`` at the first ``clk_reg`` edge that samples ``reg_req`` high. An access to an
-address that is not listed reads 0 and ignores the write.
+``clk_reg`` cycles. Once the register domain is out of reset (Resets), ``ID``, unlisted addresses and, while the
+register port sees the core domain in reset, the core registers raise ``reg_ack`` at the first ``clk_reg`` edge
+that samples ``reg_req`` high. An access to an address that is not listed reads 0 and ignores the write.
 
 While the core domain is in reset, an access to a core-domain register completes with ``reg_rdata`` = 0, and a
 write is not performed. Settings and constant writes are refused while a tree runs: the write is not performed,
@@ -180,7 +180,10 @@ reset. A register access in flight across the crossing completes once, with
 ``rst_reg_n`` resets the register domain alone. The register domain enters reset at the third ``clk_reg`` edge
 after ``rst_reg_n`` falls, or the fourth if the fall meets the first edge, since the assertion passes two plain
 stages so that every flop of the register port sees it on one edge. An access in flight before that edge can
-still complete, and one still in flight at it is abandoned there. ``reg_ack`` is low from that edge. Settings,
+still complete, and one still in flight at it is abandoned there. ``reg_ack`` is low from that edge. The release
+passes the same stages: the register domain stays in reset through the fourth ``clk_reg`` edge after
+``rst_reg_n`` rises, or the fifth if the rise meets the first edge, and a request raised before then is answered
+from the next edge. Settings,
 constants, status and a running tree are unaffected, because they live in the core domain. The core side of the
 crossing is cleared by the register domain's reset, so a half-done access is neither repeated nor left pending.
 
@@ -194,8 +197,9 @@ rst_reg_n     4 clk_reg periods and 16 clk_core periods (16 ns in func)     cros
 The core domain leaves reset at most 10 ``clk_core`` cycles after ``rst_core_n`` rises (two synchronizer stages and
 the eight-stage reset pipeline). From then on ``row_ready`` may rise once a tree is started. The register port
 answers core-domain registers as in reset until at most five ``clk_reg`` edges after ``rst_core_n`` rises.
-A register access may start in the first ``clk_reg`` cycle after ``rst_reg_n`` rises; it is answered once the
-synchronizers have released the crossing.
+A register access may start in the first ``clk_reg`` cycle after ``rst_reg_n`` rises. It is answered once the
+register domain has left reset, and for a core register once the core side's flag of the register reset has
+released the crossing too.
 
 Throughput
 ----------

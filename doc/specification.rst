@@ -295,6 +295,9 @@ handshake, each direction through a two-flop synchronizer, with the access's add
 request is up. Settings, the load state of the constants and the status live in clk_core registers.
 
 Each reset is synchronized by ``reset_sync``: asserted asynchronously, released after two edges of its own clock.
+The synchronized register reset then passes two plain stages of clk_reg, so the register port's flops are held
+from the third edge after ``rst_reg_n`` falls through the fourth edge after it rises (one edge later where the
+fall or the rise meets an edge).
 The synchronized core reset then passes a reset pipeline of eight register stages to every clk_core flop that is
 reset, including the top's units, so the whole domain leaves reset on one edge. Core k's copy runs through the
 spine, and the top's units take the same number of stages locally. Each side of the crossing is also cleared by the

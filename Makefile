@@ -201,7 +201,8 @@ signoff: signoff-mtb_core signoff-corowa_mtb signoff-mtb_core-eco signoff-corowa
 # the project's own checks of both revisions, which the sign-off command does not make
 .PHONY: own-checks
 own-checks: check-floorplan check-flat scan-mtb_core scan-corowa_mtb reset-netlist-mtb_core \
-  check-floorplan-eco check-flat-eco scan-mtb_core-eco scan-corowa_mtb-eco reset-netlist-mtb_core-eco
+  check-floorplan-eco check-flat-eco scan-mtb_core-eco scan-corowa_mtb-eco reset-netlist-mtb_core-eco \
+  one-lane-rate
 
 signoff-mtb_core: gds-mtb_core
 	$(SIGNOFF) signoff/mtb_core.toml -j $(SIGNOFF_JOBS)

@@ -71,7 +71,8 @@ Command                            Effect
 ``make check-flat-eco``            ``check-flat`` on the revised partition and top, ``build/flat-eco/``
 ``make check-floorplan-eco``       ``scripts/check_floorplan.py`` on the revised partition's final DEF
 ``make signoff``                   the sign-off of both levels, then of both levels of the revision, then ``own-checks``
-``make own-checks``                the floorplan, flat timing, scan-shift and reset checks of both revisions
+``make own-checks``                the floorplan, flat timing, scan-shift and reset checks of both revisions, and
+                                   ``one-lane-rate``, the revision's rate with one lane
 =================================  =====================================================================================
 
 ``BUILD_DIR`` (default ``build``) and ``THREADS`` (default 8, passed to every tool) may be set on the command

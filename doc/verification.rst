@@ -836,16 +836,22 @@ it by 2.2 and 3.1 cycles. The reference model gives 58.4 and 58.7 (Reference mod
 ``make one-lane-rate`` makes the same copy under ``build/revision/one_lane``, with the bench's limit set to 60
 cycles, and runs ``+test=workload +leaves_log=10`` at S = 2, 4 and 6 with ``eco/one_lane_rate.sv`` bound into the
 bench. That file takes the cycles a permutation over the middle half of the ``stat_perm_done`` pulses of each core
-and of the six cores together, and the run fails when the bench fails or the block's pulses give more than 60
-cycles. It is not run in CI. At commit aff9da5 it gave:
+and of the six cores together, and fails the run when the block's pulses give more than 60 cycles.
+``scripts/check_one_lane.py`` then judges each S on three items: the bench's own figure and the block's figure,
+each against 60 cycles, and the bench's errors other than those two figures' own. A log that lacks a figure or
+does not end in the bench's verdict with its error count fails, and a miss stands as pending only under a row of
+``signoff/pending`` (``one-lane/s2/bench`` and ``one-lane/s6/pulses``). ``make signoff`` runs it among the own
+checks; CI does not. The script failed, as it should, on a log with an added error, on logs cut short before the
+verdict or without the block's figure, on a missing log, and on a pending row under which nothing failed. On the
+RTL of commit e5dbc19 it gave:
 
-=====  ==========================  =============  ===============  ======
+=====  ==========================  =============  ===============  ================================
 S      Cores, cycles/permutation   Block, pulses  Bench's figure   Result
-=====  ==========================  =============  ===============  ======
-2      358.65 to 362.08            60.00          60.41            FAIL
-4      356.86 to 359.80            59.76          59.84            PASS
-6      358.34 to 360.95            60.45          59.05            FAIL
-=====  ==========================  =============  ===============  ======
+=====  ==========================  =============  ===============  ================================
+2      358.65 to 362.08            60.00          60.41            miss, listed (bench's figure)
+4      356.86 to 359.80            59.76          59.84            pass
+6      358.34 to 360.95            60.45          59.05            miss, listed (block's pulses)
+=====  ==========================  =============  ===============  ================================
 
 The one-lane rate misses 60 cycles at S = 2 on the bench's figure and at S = 6 on the block's pulses, and meets it
 at S = 4 by 0.16 to 0.24 cycles. The cores take 1.5 to 3.1% longer than the reference model at the same S (352.1,

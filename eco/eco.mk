@@ -94,15 +94,10 @@ $(ONE_LANE)/s%.log: $(ONE_LANE)/sim
 	$(PIN) $(ONE_LANE)/sim +test=workload +leaves_log=10 +chunk_log=$* > $@.new 2>&1 || true
 	mv $@.new $@
 
-# Every S is judged, also after a failing one. A run passes when the bench passes at 60 cycles on its
-# own figure and the block's done pulses give at most 60 cycles a permutation; a log without the
-# block's figure fails.
+# Every S is judged, also after a failing one: the bench's own figure and that of the block's done
+# pulses, each against 60 cycles, and the bench's other errors. A miss stands as pending only under a
+# row of signoff/pending; a log without a figure or the bench's verdict fails.
 .PHONY: one-lane-rate
 one-lane-rate: $(foreach chunk,$(ONE_LANE_CHUNKS),$(ONE_LANE)/s$(chunk).log)
-	status=0; \
-	for log in $^; do \
-	  grep -H -e '^RATE' -e '^FIGURE' $$log; \
-	  grep -q '^RATE block' $$log || { echo "one lane: $$log has no block figure" >&2; status=1; }; \
-	  scripts/bench_verdict.sh $$log || status=1; \
-	done; \
-	exit $$status
+	grep -H -e '^RATE' -e '^FIGURE' $^ || true
+	python3 scripts/check_one_lane.py --pending signoff/pending $^
